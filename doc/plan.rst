@@ -857,8 +857,9 @@ Clock trunks
 The core clock enters on the west edge of the south-west quarter. Its root
 mux sits at the pin, with a root buffer beside it. The root buffer drives six
 branch drivers, also beside it: one for each regional gate and one for the
-free core clock. Each branch is a net of its own with a double-width,
-double-spacing rule on M4 to M7, and runs from the root to its gate. Each
+free core clock. Each branch is a net of its own with a double-spacing rule
+on M4 to M7, and runs from the root to its gate. The wires keep the minimum
+width, because ASAP7 forbids widths that are even multiples of it. Each
 gate sits at the centre of its region's registers and SRAM clock pins, so
 the branches of the lookup and track regions run north-east, and those of the
 merge, host buffer and landing regions east, around the notch. The clock tree

@@ -5,7 +5,7 @@ Clock trunk plan
 The core clock enters on the west edge of the south-west quarter. Its root
 mux (AO21x2) and a BUFx24 root buffer sit at the pin. The root buffer drives
 six BUFx24 branch drivers beside it, and each branch runs on its own net with
-a double-width, double-spacing rule to one tap: a regional gate at the centre
+a double-spacing rule to one tap: a regional gate at the centre
 of its region, or the tree of the free core clock. The tree builder builds
 each region's tree below its tap from SLVT buffers. Regions that arrive early
 have BUFx4 delay buffers ahead of their branch driver. Each SRAM clock pin has

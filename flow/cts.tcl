@@ -166,9 +166,12 @@ foreach inst [dict values $gates] {
 
 # Root mux beside the clock pin, upsized, and a root buffer beside it. The root buffer
 # drives one branch driver for each tap, all beside it, and each branch runs on its own
-# net with the double-width, double-spacing rule. Returns the root net of the drivers,
-# the loads that the root mux had, now unconnected, and the root's location.
-create_ndr -name trunk_2w2s -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064} -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+# net with the double-spacing rule. Returns the root net of the drivers, the loads that
+# the root mux had, now unconnected, and the root's location.
+# The rule keeps the minimum width: a wire of twice the minimum width is an even multiple,
+# which the kit's width rules (M4.W.3 to M6.W.3) forbid, and the router then leaves
+# non-rectangular patches on it.
+create_ndr -name trunk_2s -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 proc trunk_root {port name} {
   set block [ord::get_db_block]
   set root [root_net $port]
@@ -192,7 +195,7 @@ proc trunk_branch {trunk name point sinks} {
   set net [new_clock_net clknet_${name}]
   foreach iterm $sinks { $iterm connect $net }
   set driver [add_buffer BUFx24_ASAP7_75t_SL clkbuf_${name} $point $trunk $net]
-  assign_ndr -ndr trunk_2w2s -net [$net getName]
+  assign_ndr -ndr trunk_2s -net [$net getName]
   lappend ::trunk_cells $driver
   return $driver
 }
@@ -260,7 +263,7 @@ foreach inst [$block getInsts] {
 
 # TREE
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -sink_clustering_enable -sink_clustering_size 30 -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 20 -repair_clock_nets
 
 # Leaf nets of every region, by the region of their registers.
 proc center {inst} {

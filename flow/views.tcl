@@ -4,6 +4,10 @@ read_spef $::env(INPUT_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# The timing model would count the SDC's port driver into every arc, and the integrator's
+# own driver would then come on top, so the inputs are driven ideally here.
+set_drive 0 [all_inputs]
+
 # VIEWS
 # One corner is loaded in each session, because with several the fast view takes the
 # slow corner's clock-to-output delays.

@@ -1,0 +1,162 @@
+# LIBRARIES AND CORNERS
+define_corners ss ff
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib $::env(LIB_FILES) { read_liberty -corner ss $lib }
+foreach lib $::env(FF_LIB_FILES) { read_liberty -corner ff $lib }
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty -corner ss $lib
+  read_liberty -corner ff $lib
+}
+read_db $::env(INPUT_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/report.tcl
+set_dont_use $::env(DONT_USE_PLACE)
+set_dont_use *_ASAP7_75t_SL
+set block [ord::get_db_block]
+if {![grt::have_routes]} { error "the database holds no global route" }
+
+proc dict_value {values key} {
+  return [expr {[dict exists $values $key] ? [dict get $values $key] : 0}]
+}
+
+# Worst and total slack and failing endpoints of each capture clock, setup and hold, at
+# each corner.
+proc report_corners {stage} {
+  foreach scene {ss ff} {
+    foreach {side check} {max setup min hold} {
+      set worst {}
+      set total {}
+      set failing {}
+      foreach path [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1 -sort_by_slack] {
+        set clock [get_property $path endpoint_clock]
+        if {$clock eq "NULL" || $clock eq ""} continue
+        set name [get_name $clock]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $name] || $slack < [dict get $worst $name]} { dict set worst $name $slack }
+      }
+      foreach path [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+                      -unique_paths_to_endpoint -slack_max 0] {
+        set clock [get_property $path endpoint_clock]
+        if {$clock eq "NULL" || $clock eq ""} continue
+        set name [get_name $clock]
+        dict incr failing $name
+        dict set total $name [expr {[get_property $path slack] + [dict_value $total $name]}]
+      }
+      foreach name [lsort [dict keys $worst]] {
+        puts [format "FIGURE %s %s %s %s wns_ps %.1f tns_ps %.1f failing_endpoints %d" $stage $scene $check $name \
+          [dict get $worst $name] [dict_value $total $name] [dict_value $failing $name]]
+      }
+    }
+  }
+}
+
+# EXTRACTED PARASITICS
+# The routed wires are extracted and the SPEF is read for each corner, as the sign-off
+# run does, so that the repair below sees the slack that it will judge.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [file rootname $::env(OUTPUT_DB)].spef
+write_spef $spef
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+report_corners eco_routed
+
+# CELLS BEFORE THE REPAIR
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+# Slew and hold on the extracted wires, in the functional mode and then in shift mode.
+# Nets that the repair creates carry no parasitics until they are routed, so the hold
+# margin covers their wire.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 15 -max_utilization 80
+read_sdc $::env(SHIFT_SDC)
+report_corners eco_shift
+repair_timing -hold -hold_margin 15 -max_utilization 80
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# LEGALIZATION
+# Cells that the repair left alone are locked, so that only new and resized cells move.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif {![[$inst getMaster] isFiller]} {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+puts "FIGURE eco cells_changed [llength $changed]"
+
+# REROUTE
+# Every net on a new, resized or moved cell loses its wires and is routed again, as are
+# the nets that carried the router's last markers.
+set reroute {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y
+    if {$master eq [[$inst getMaster] getName] && [list $x $y] eq [$inst getLocation]} continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set reroute [$net getName] $net }
+  }
+}
+set markers $::env(REPORT_DIR)/droute_drc.rpt
+if {[file exists $markers]} {
+  set channel [open $markers]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set reroute $name $net }
+  }
+  close $channel
+}
+dict for {name net} $reroute {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "FIGURE eco nets_rerouted [dict size $reroute]"
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
+
+file delete -force $::env(REPORT_DIR)/eco_drc.rpt
+detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.rpt
+
+set count 0
+if {[file exists $::env(REPORT_DIR)/eco_drc.rpt]} {
+  set channel [open $::env(REPORT_DIR)/eco_drc.rpt]
+  set count [regexp -all {violation type:} [read $channel]]
+  close $channel
+}
+puts "FIGURE eco droute violations $count"
+write_db $::env(OUTPUT_DB)
+
+# TIMING AFTER THE ECO
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+report_corners eco
+read_sdc $::env(SHIFT_SDC)
+report_corners eco_shift_repaired
+file delete $spef
