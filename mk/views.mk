@@ -18,5 +18,5 @@ $(BUILD_DIR)/$(DESIGN)_ff.lib: $(BUILD_DIR)/6_final.odb | $(FF_LIB_FILES) $(CLOC
 	$(call stage,7_lib_ff,$(VIEW_FLOW) LIB_FILES="$(FF_LIB_FILES) $(CLOCK_FF_LIB_FILES)" VIEW_KIND=lib VIEW_NAME=$(DESIGN)_ff \
 	  OUTPUT_VIEW=$@ $(OPENROAD) flow/views.tcl)
 
-$(BUILD_DIR)/$(DESIGN).sdc: $(ROUTE_SDC)
-	cp $< $@
+$(BUILD_DIR)/$(DESIGN).sdc: $(ROUTE_SDC) constraints/func_scan.sdc
+	cat $^ > $@
