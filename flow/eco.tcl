@@ -67,22 +67,119 @@ read_spef -corner ss $spef
 read_spef -corner ff $spef
 report_corners eco_routed
 
-# CELLS BEFORE THE REPAIR
+# CELLS BEFORE THE ECO
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+set touched {}
+
+# TAP BALANCE
+# The delay buffers ahead of each core branch driver were set on placement estimates. On
+# the extracted wires each region gets the number that brings its mean arrival nearest
+# that of the latest region without them, at about 24 ps each. They sit beside the root,
+# so their own wires are short and the missing parasitics of the new nets are small.
+set branch_driver {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_core_(?:gate_)?([a-z]+)$} [$inst getName] -> name] && $name ne "root"} {
+    dict set branch_driver [$inst getName] $name
+  }
+}
+
+proc clock_region {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[dict exists $::branch_driver [$inst getName]]} { return [dict get $::branch_driver [$inst getName]] }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc region_means {} {
+  set values {}
+  set region_of_net {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {$clock ne "clk_core"} continue
+    dict for {pin corners} $pins {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {![dict exists $region_of_net [$net getName]]} { dict set region_of_net [$net getName] [clock_region $net] }
+      set region [dict get $region_of_net [$net getName]]
+      if {$region ne ""} { dict lappend values $region [expr {[dict get $corners ss] * 1e12}] }
+    }
+  }
+  return [dict map {name times} $values { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
+}
+
+proc delay_chain {driver} {
+  set chain {}
+  set net [[$driver findITerm A] getNet]
+  while {1} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![string match clkbuf_core_delay_* [[$output getInst] getName]]} break
+    lappend chain [$output getInst]
+    set net [[[$output getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+set means [region_means]
+set bases {}
+dict for {driver_name name} $branch_driver {
+  if {![dict exists $means $name]} { error "no clk_core register below $driver_name" }
+  set chain($name) [delay_chain [$block findInst $driver_name]]
+  dict set bases $name [expr {[dict get $means $name] - 24.0 * [llength $chain($name)]}]
+}
+set target [tcl::mathfunc::max {*}[dict values $bases]]
+dict for {driver_name name} $branch_driver {
+  set driver [$block findInst $driver_name]
+  set have [llength $chain($name)]
+  set want [expr {int(round(($target - [dict get $bases $name]) / 24.0))}]
+  puts [format "BALANCE %s mean %.1f ps, delay buffers %d, now %d" $name [dict get $means $name] $have $want]
+  foreach inst [lrange $chain($name) 0 [expr {$have - $want - 1}]] {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+  }
+  if {$want < $have} { lappend touched [[[$driver findITerm A] getNet] getName] }
+  for {set index $have} {$index < $want} {incr index} {
+    set location [lmap value [$driver getLocation] {ord::dbu_to_microns $value}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[$driver findITerm A] getNet] getName] \
+      -load_pins [get_pins $driver_name/A] -location $location \
+      -buffer_name clkbuf_core_delay_${name}_eco_$index -net_name clknet_core_delay_${name}_eco_$index
+    [[$driver findITerm A] getNet] setSigType CLOCK
+  }
+}
+set means [region_means]
+puts "BALANCE after: [dict map {name mean} $means {format %.1f $mean}]"
 
 # REPAIR
 # Slew and hold on the extracted wires, in the functional mode and then in shift mode.
-# Nets that the repair creates carry no parasitics until they are routed, so the hold
-# margin covers their wire.
+# Nets that the repair creates carry no parasitics until they are routed, and the margin
+# of 8 ps covers their wire.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 15 -max_utilization 80
+repair_timing -hold -hold_margin 8 -max_utilization 80
 read_sdc $::env(SHIFT_SDC)
 report_corners eco_shift
-repair_timing -hold -hold_margin 15 -max_utilization 80
+repair_timing -hold -hold_margin 8 -max_utilization 80
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
@@ -111,6 +208,7 @@ puts "FIGURE eco cells_changed [llength $changed]"
 # Every net on a new, resized or moved cell loses its wires and is routed again, as are
 # the nets that carried the router's last markers.
 set reroute {}
+foreach name $touched { dict set reroute $name [$block findNet $name] }
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
