@@ -11,7 +11,7 @@ include flow/config.mk
 RTL_FILES      ?= $(sort $(wildcard rtl/*.v))
 SDC_FILE       ?= constraints/func.sdc
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
-EARLY_DB       ?= $(BUILD_DIR)/3_1_place.odb
+EARLY_DB       ?= $(BUILD_DIR)/4_1_stitch.odb
 CHECK_DB       ?= $(BUILD_DIR)/3_1_place.odb
 DONT_USE_PLACE  = $(filter-out SDF*,$(DONT_USE))
 
@@ -115,7 +115,7 @@ check-floorplan: $(CHECK_DB)
 early: $(EARLY_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out build/signoff-early
 
-ci-flow: place
+ci-flow: stitch
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 

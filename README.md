@@ -101,7 +101,7 @@ Each was seen to fail once on the bad input named here.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: `signoff run` of lock, design, bench, coverage and mutants, then `make ci-flow` |
-| `make ci-flow` | Synthesis through global placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci-flow` | Synthesis through scan stitching, `signoff run --early` on the stitched placement, and the floorplan check on the placed database |
 | `make dplace` | The flow through detailed placement (stages synth, floorplan, pdn, scan, place, repair, dplace) |
 | `make cts`, `make layout` | Scan stitching and the clock trunks and trees; then global and detailed routing, fill, the final database and GDS |
 | `make views` | Abstract LEF, Liberty at SS and FF, and the SDC, beside the final database |
