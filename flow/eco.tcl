@@ -237,7 +237,43 @@ puts "FIGURE eco nets_rerouted [dict size $reroute]"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
 
 file delete -force $::env(REPORT_DIR)/eco_drc.rpt
-detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a cell beside the
+# change whose own nets were not touched. The nets of every cell within 2 um of a new or
+# resized cell then lose their wires too, and the route is run once more.
+if {[catch {detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1} message]} {
+  puts "ECO detailed route stopped ($message), rerouting the nets around the change"
+  set reach [ord::microns_to_dbu 2]
+  set boxes {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set around {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach near $boxes {
+      lassign $near left bottom right top
+      if {$x1 < $left || $x0 > $right || $y1 < $bottom || $y0 > $top} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set around [$net getName] $net }
+      }
+      break
+    }
+  }
+  global_route -start_incremental
+  dict for {name net} $around {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "FIGURE eco nets_rerouted_again [dict size $around]"
+  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion_again.rpt
+  detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+}
 check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.rpt
 
 set count 0
