@@ -104,6 +104,7 @@ Each was seen to fail once on the bad input named here.
 | `make ci-flow` | Synthesis through scan stitching, `signoff run --early` on the stitched placement, and the floorplan check on the placed database |
 | `make dplace` | The flow through detailed placement (stages synth, floorplan, pdn, scan, place, repair, dplace) |
 | `make cts`, `make layout` | Scan stitching and the clock trunks and trees; then global and detailed routing, fill, the final database and GDS |
+| `make eco` | Slew and hold repair and tap balance on the extracted routed database, with a new detailed route (outside `make layout`: its route does not work yet) |
 | `make views` | Abstract LEF, Liberty at SS and FF, and the SDC, beside the final database |
 | `make signoff` | Builds to GDS at eight threads, runs `signoff run signoff/hdmr.toml` in full and then the own checks |
 | `make bench` | The testbench runs with Verilator, locally |
@@ -127,7 +128,7 @@ come from runs at eight (`NUM_THREADS=8`, and detailed routing at
 | models/ | Behavioural models of the four SRAM macros |
 | tb/ | Testbench and transaction reference model |
 | model/ | Murphi protocol models |
-| constraints/ | `func.sdc` and `shift.sdc` |
+| constraints/ | `func.sdc` and `func_scan.sdc` (functional mode) and `shift.sdc` |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | scripts/ | The own checks: floorplan, scan shift, reset, clock figures |
 | tests/cases/ | Bad inputs on which the own checks fail |
