@@ -177,7 +177,9 @@ puts "BALANCE after: [dict map {name mean} $means {format %.1f $mean}]"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 8 -max_utilization 80
+# scan_en stays free, as in the global route stage, so that gated registers are timed.
 read_sdc $::env(SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
 report_corners eco_shift
 repair_timing -hold -hold_margin 8 -max_utilization 80
 set ::clock_tree_built 1
@@ -292,5 +294,6 @@ read_spef -corner ss $spef
 read_spef -corner ff $spef
 report_corners eco
 read_sdc $::env(SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
 report_corners eco_shift_repaired
 file delete $spef

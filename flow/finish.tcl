@@ -106,7 +106,9 @@ report_clock_skew -setup -digits 1
 # SHIFT MODE
 # The shift constraints are read over the functional ones, whose clocks then reach no
 # register.
+# scan_en stays free, as in the global route stage, so that gated registers are timed.
 read_sdc $::env(SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
 report_corners shift
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
   -digits 1 > $::env(REPORT_DIR)/final_shift_hold.rpt

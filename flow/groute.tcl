@@ -98,7 +98,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RE
 # scan inputs count from the mean of all three. The functional mode times none of these
 # for hold. The shift constraints are read over the functional ones, whose clocks then
 # reach no register, and hold is repaired in shift mode alone.
+# scan_en is then left free. Held at 1 it holds every regional gate's SE high, the timer
+# passes no clock edge through such a gate, and the registers behind the gates and the
+# scan inputs' paths to them go untimed, although the sign-off run times them.
 read_sdc $::env(SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 report_corners shift
 repair_timing -hold -hold_margin 5 -max_utilization 75
