@@ -72,66 +72,70 @@ Measured figures
 
 Insertion delay (latest arrival after the clock port) and skew (latest minus
 earliest arrival), in ps at SS with the 5% late derate, from
-``make check-clocks``: at the tree stage with placement parasitics, and on
-the routed database with its extracted SPEF (run record First full pass).
+``make check-clocks`` on the routed database with its extracted SPEF: the
+first full pass, and the second full pass with leaf clusters of 20 sinks and
+the spacing-only trunk rule (run records First full pass and Second full
+pass).
 
 .. list-table::
    :header-rows: 1
 
    * - Domain or region
-     - Insertion, tree stage
-     - Skew, tree stage
-     - Insertion, routed
-     - Skew, routed
+     - Insertion, first pass
+     - Skew, first pass
+     - Insertion, second pass
+     - Skew, second pass
    * - clk_core
-     - 404.9
-     - 74.6
      - 414.0
      - 116.7
+     - 448.5
+     - 153.8
    * - Lookup
-     - 389.1
-     - 50.7
      - 357.2
      - 45.6
+     - 368.0
+     - 50.4
    * - Trackers
-     - 371.9
-     - 25.3
      - 341.8
      - 23.2
+     - 349.3
+     - 20.4
    * - Host buffer
-     - 380.2
-     - 49.9
      - 347.2
      - 49.9
+     - 359.3
+     - 64.6
    * - Landing-buffer read side
-     - 404.9
-     - 47.4
      - 414.0
      - 49.4
+     - 448.5
+     - 98.4
    * - Merge and response
-     - 376.4
-     - 28.4
      - 375.9
      - 45.1
+     - 361.8
+     - 38.4
    * - Free core clock
-     - 389.8
-     - 51.9
      - 361.3
      - 51.0
+     - 363.6
+     - 30.9
    * - clk_mem
-     - 304.7
-     - 40.1
      - 311.9
      - 53.5
+     - 322.7
+     - 39.2
    * - pclk
-     - 110.9
-     - 5.2
      - 98.5
      - 7.0
+     - 98.8
+     - 6.6
 
 The limits are 350 ps of insertion and 80 ps of skew in each domain. The core
-clock misses both on the routed database. Its latest sinks are in the
-landing read side, which balancing delayed by three buffers on placement
-estimates. With extracted wires the other branches arrive up to 72 ps
-earlier than the landing region, while each region alone stays under 52 ps.
-The taps must be balanced again on global-route parasitics.
+clock misses both. Its latest sinks are in the landing read side, which
+balancing delayed by three buffers on placement estimates, and in the second
+pass the read clock pins of the landing SRAMs of lanes 4 to 7 arrive about
+30 ps after the region's latest registers, on their own BUFx4 from the
+parent of a leaf. The taps must be balanced on extracted or global-route
+parasitics (the ECO stage does so, but its route does not work yet), and
+those SRAM clock pins need an earlier feed.

@@ -90,3 +90,19 @@ named in the first column.
      - 0
      - 6 router markers
      - 23,055 with taps
+   * - Wide-input trees, spacing-only trunk rule, leaf clusters of 20, global route and repair in both modes (Second full pass)
+     - global route
+     - +11.3
+     - 0
+     - +6.2 (FF, shift)
+     - 0
+     - not run
+     - 23,144
+   * - Second pass, detailed route, fill and GDS, ECO stage stopped (Second full pass)
+     - GDS
+     - +24.3
+     - 0
+     - -5.4 (FF)
+     - 0
+     - 0 router markers
+     - 23,193 with taps

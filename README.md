@@ -9,9 +9,9 @@ reads, and reads of pages that are changing bias, ask the host first. The
 block is one flat level in ASAP7 at 1.0 GHz with 18 SRAM macros, built by our
 own Yosys and OpenROAD scripts.
 
-<img src="runs/route_layout.png" width="320" alt="Routed layout">
+<img src="runs/second_layout.png" width="320" alt="Routed layout">
 
-The picture is the routed design of the run record *First full pass*:
+The picture is the routed design of the run record *Second full pass*:
 lookup macros in the north-west quarter, host buffers and landing buffers
 along the south, and the empty notch in the north-east.
 
@@ -19,27 +19,32 @@ along the south, and the empty notch in the north-east.
 
 The design is **not signed off**. The RTL is frozen at commit 8f47029, and
 the outline with it (a 237.60 um box with its north-east quarter cut away,
-42,340.32 um2 of die, specification section Outline). The first full pass
-reached a routed and filled GDS with six routing markers (run record *First
-full pass*). Its full `signoff run` ended SIGNOFF FAIL: 21 checks passed,
-and structure, routing, drc, slack, clocks, electrical and constrained
-failed, each miss a row of signoff/pending. Timing below is from the flow's
-own extraction and the project's own checks, with typical-only SRAM views,
-so it is an estimate; the sign-off command's timing agrees within 0.5 ps.
+42,340.32 um2 of die, specification section Outline). In the second full
+pass, `make signoff` on a fresh clone built the design through detailed
+routing unaided, and the router left no marker. The ECO stage that followed
+did not work and was stopped, so fill, GDS, the views and the sign-off run
+were run by hand on the routed database (run record *Second full pass*).
+That `signoff run` ended SIGNOFF FAIL with 21 checks passed. Setup, routing,
+DRC and the port budgets now pass; FF hold, shift hold at the scan inputs,
+clock-pin slew on 3 pins and data slew on 2 pins still miss, each a row of
+signoff/pending. Routing, drc and constrained also failed on pending rows
+that no longer had a miss, which are removed; the run was not repeated
+after that. Timing below is from the flow's own extraction and the
+project's own checks, with typical-only SRAM views, so it is an estimate.
 
 | Target | Limit | Measured on the routed database | Run |
 |---|---|---|---|
 | Device-bias throughput | 1,000 lines per 1,000 cycles | 1,000 (9,212 lines in 9,216 cycles, rounded) | bench run workload |
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | -18.1 ps (23 endpoints, TNS -263.5 ps): missed | First full pass |
-| clk_mem setup at SS | WNS >= 0 | +24.1 ps | First full pass |
-| Hold at SS and FF, both modes | >= 0 | -8.4 ps (func, FF, 7 endpoints): missed; shift +1.8 ps at FF | First full pass |
-| Insertion delay per domain | <= 350 ps | core 414.0 ps (missed), memory 311.9 ps, `pclk` 98.5 ps | First full pass, `make check-clocks` |
-| Skew per domain, across regions | <= 80 ps | core 116.7 ps (missed; each region under 52 ps), memory 53.5 ps, `pclk` 7.0 ps | First full pass, `make check-clocks` |
-| Core flops behind a regional gate | >= 90% | 94.7% (12,347 of 13,037) | First full pass, `make check-clocks` |
-| SLVT share of cells | <= 32% | 0.8% (the clock tree's buffers) | First full pass, `make check-clocks` |
-| Static IR drop per rail | <= 3% | 2.47% (VDD, 17.3 mV), 2.39% (VSS), sign-off command | First full pass |
-| Starting utilization over the L | 53% | 52.6% at floorplan, 57.2% routed | First placement, First full pass |
-| Instances | about 50,000 (planned) | 76,602 cells from synthesis at `SNOOP_ENTRIES` 16; 95,724 and 7,298 taps routed | First full pass |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +24.3 ps (sign-off command: +18.9 ps over both clocks) | Second full pass |
+| clk_mem setup at SS | WNS >= 0 | +26.7 ps | Second full pass |
+| Hold at SS and FF, both modes | >= 0 | -5.4 ps (func, FF, 5 endpoints, landing SRAM read addresses): missed; shift +3.5 ps at FF | Second full pass |
+| Insertion delay per domain | <= 350 ps | core 448.5 ps (missed), memory 322.7 ps, `pclk` 98.8 ps | Second full pass, `make check-clocks` |
+| Skew per domain, across regions | <= 80 ps | core 153.8 ps (missed; landing region alone 98.4 ps), memory 39.2 ps, `pclk` 6.6 ps | Second full pass, `make check-clocks` |
+| Core flops behind a regional gate | >= 90% | 94.7% (12,347 of 13,037) | Second full pass, `make check-clocks` |
+| SLVT share of cells | <= 32% | 1.2% (the clock tree's buffers) | Second full pass, `make check-clocks` |
+| Static IR drop per rail | <= 3% | 2.27% (VDD, 15.9 mV), 2.40% (VSS, 16.8 mV), sign-off command | Second full pass |
+| Starting utilization over the L | 53% | 52.6% at floorplan, 57.5% routed | First placement, Second full pass |
+| Instances | about 50,000 (planned) | 76,602 cells from synthesis at `SNOOP_ENTRIES` 16; 97,178 and 7,298 taps routed, after 13,033 hold buffers were inserted at the tree and global-route stages | Second full pass |
 
 ## What is closed and what is open
 
@@ -57,21 +62,24 @@ Closed:
   regional gates at the centre of their regions.
 - The own checks: scan shift through every chain, four-state reset
   simulation, and clock, share and utilization figures.
+- Setup in both modes at every corner, detailed routing without a marker,
+  and budgets for every port in both modes (second full pass).
 
 Open (each with its figure in signoff/pending or in the run records):
 
-- Six routing markers (Rect Only on M5) on one trunk branch, whose
-  double-width rule M5 does not allow. The rule belongs on M6 and M7 only.
-- Core clock insertion (414.0 ps) and skew (116.7 ps): the landing region
-  keeps balancing buffers set on placement estimates. The taps must be
-  balanced again on global-route parasitics.
-- clk_core setup (-18.1 ps) behind a chain of load buffers on
-  `lnk_hrsp_valid`, FF hold (-8.4 ps on 7 endpoints) and shift hold at the
-  scan inputs (-29.6 ps at SS), to be fixed by an ECO on the routed
-  database.
-- Clock-pin slew of 74.8 ps at TT on 24 landing registers (limit 60 ps), and
-  three data pins just over the 0.32 ns slew limit.
-- The scan ports have no budgets in the functional mode's SDC.
+- The ECO stage's detailed route does not work on the full design (over a
+  million markers within the first third of its first iteration), so the
+  ECO is a target of its own and the GDS comes from the routed database.
+- Core clock insertion (448.5 ps) and skew (153.8 ps): the landing region
+  keeps balancing buffers set on placement estimates, and the read clocks
+  of its SRAMs in lanes 4 to 7 arrive about 30 ps after its registers. The
+  ECO's tap balance on extracted wires brought the regions' means within
+  16 ps of each other, but did not reach the database.
+- FF hold (-5.4 ps on 5 landing SRAM read addresses, behind those late SRAM
+  clocks) and shift hold at the scan inputs (-28.1 ps at SS). The flow held
+  `scan_en` at 1 in shift mode, which left every register behind a regional
+  gate untimed there. The flow now leaves it free (commit f643590), not yet
+  run.
 - The instance count is far above the planned 50,000, at every accepted
   `SNOOP_ENTRIES`. The specification carries the measured size.
 - The planned pre-placed spur along the landing strip was not built, and
