@@ -88,9 +88,15 @@ set touched {}
 
 # TAP BALANCE
 # The delay buffers ahead of each core branch driver were set on placement estimates. On
-# the extracted wires each region gets the number that brings its mean arrival nearest
-# that of the latest region without them, at about 24 ps each. They sit beside the root,
-# so their own wires are short and the missing parasitics of the new nets are small.
+# the extracted wires each region gets the number that minimizes the core skew, the
+# latest less the earliest arrival over all core sinks, which is the quantity that the
+# specification limits; ties go to the lower insertion, then to fewer buffers. On the
+# fifth full pass's routed database an added buffer moved its region by 27.6 to 27.7 ps
+# and a removed one by 31.6 to 32.1 ps, so 28 and 32 ps are assumed. The fifth full pass
+# balanced the regions' mean arrivals instead: the merge region, 15 ps early, took a
+# whole buffer and became the latest, and the core skew was 84.7 ps. The buffers
+# sit beside the root, so their own wires are short and the missing parasitics of the
+# new nets are small.
 set branch_driver {}
 foreach inst [$block getInsts] {
   if {[regexp {^clkbuf_core_(?:gate_)?([a-z]+)$} [$inst getName] -> name] && $name ne "root"} {
@@ -131,6 +137,38 @@ proc region_means {} {
   return [dict map {name times} $values { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
 }
 
+# {region {least most}}: the earliest and the latest arrival in ps of the core sinks of
+# each region at the slow corner, each sink's latest edge as the clock check reads it.
+proc region_extremes {} {
+  sta::worst_slack_cmd max
+  set found {}
+  set region_of_net {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    set latest ""
+    dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+      lassign $key clock corner
+      if {$clock ne "clk_core" || $corner ne "ss"} continue
+      if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    if {$latest eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {![dict exists $region_of_net [$net getName]]} { dict set region_of_net [$net getName] [clock_region $net] }
+    set region [dict get $region_of_net [$net getName]]
+    if {$region eq ""} continue
+    set time [expr {$latest * 1e12}]
+    if {![dict exists $found $region]} {
+      dict set found $region [list $time $time]
+    } else {
+      lassign [dict get $found $region] least most
+      dict set found $region [list [expr {min($least, $time)}] [expr {max($most, $time)}]]
+    }
+  }
+  return $found
+}
+
 proc delay_chain {driver} {
   set chain {}
   set net [[$driver findITerm A] getNet]
@@ -144,18 +182,64 @@ proc delay_chain {driver} {
 }
 
 set means [region_means]
+set extremes [region_extremes]
+set add_step 28.0
+set remove_step 32.0
+set have_count {}
+set names {}
 set bases {}
 dict for {driver_name name} $branch_driver {
-  if {![dict exists $means $name]} { error "no clk_core register below $driver_name" }
+  if {![dict exists $extremes $name]} { error "no clk_core register below $driver_name" }
   set chain($name) [delay_chain [$block findInst $driver_name]]
-  dict set bases $name [expr {[dict get $means $name] - 24.0 * [llength $chain($name)]}]
+  lassign [dict get $extremes $name] least most
+  dict set have_count $name [llength $chain($name)]
+  dict set bases $name [list $least $most]
+  lappend names $name
 }
-set target [tcl::mathfunc::max {*}[dict values $bases]]
+# The free clock and the host buffer have two branch drivers each, which share one count.
+set names [lsort -unique $names]
+# Lexicographic order of {skew insertion buffers}: -1, 0 or 1.
+proc compare_keys {a b} {
+  foreach x $a y $b {
+    if {$x < $y} { return -1 }
+    if {$x > $y} { return 1 }
+  }
+  return 0
+}
+# Every count from 0 to 3 in each region is tried: 4^6 choices.
+set best {}
+set choices [expr {int(pow(4, [llength $names]))}]
+for {set code 0} {$code < $choices} {incr code} {
+  set counts {}
+  set rest $code
+  set lows {}
+  set highs {}
+  foreach name $names {
+    set count [expr {$rest % 4}]
+    set rest [expr {$rest / 4}]
+    dict set counts $name $count
+    lassign [dict get $bases $name] least most
+    set change [expr {$count - [dict get $have_count $name]}]
+    set shift [expr {$change * ($change > 0 ? $add_step : $remove_step)}]
+    lappend lows [expr {$least + $shift}]
+    lappend highs [expr {$most + $shift}]
+  }
+  set insertion [tcl::mathfunc::max {*}$highs]
+  set skew [expr {$insertion - [tcl::mathfunc::min {*}$lows]}]
+  set key [list [expr {round($skew * 10) / 10.0}] [expr {round($insertion * 10) / 10.0}] [tcl::mathop::+ {*}[dict values $counts]]]
+  if {$best eq "" || [compare_keys $key [lindex $best 0]] < 0} {
+    set best [list $key $counts]
+  }
+}
+lassign $best key wanted
+puts [format "BALANCE predicted core skew %.1f ps, insertion %.1f ps, %d delay buffers" {*}$key]
 dict for {driver_name name} $branch_driver {
   set driver [$block findInst $driver_name]
   set have [llength $chain($name)]
-  set want [expr {int(round(($target - [dict get $bases $name]) / 24.0))}]
-  puts [format "BALANCE %s mean %.1f ps, delay buffers %d, now %d" $name [dict get $means $name] $have $want]
+  set want [dict get $wanted $name]
+  lassign [dict get $extremes $name] least most
+  puts [format "BALANCE %s mean %.1f ps, least %.1f, most %.1f, delay buffers %d, now %d" $name \
+    [dict get $means $name] $least $most $have $want]
   foreach inst [lrange $chain($name) 0 [expr {$have - $want - 1}]] {
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
@@ -181,6 +265,7 @@ dict for {driver_name name} $branch_driver {
 }
 set means [region_means]
 puts "BALANCE after: [dict map {name mean} $means {format %.1f $mean}]"
+puts "BALANCE after, least and most: [dict map {name pair} [region_extremes] {format {%.1f %.1f} {*}$pair}]"
 
 # CLOCK LEAF SLEW
 # Sign-off limits the slew at every register clock pin to 60 ps at the typical corner. In
@@ -293,6 +378,13 @@ repair_timing -hold -hold_margin 8 -max_utilization 80
 read_sdc $::env(SHIFT_SDC)
 unset_case_analysis [get_ports scan_en]
 report_corners eco_shift
+# The scan outputs' hold budget counts from the register nearest the mean scan_clk
+# arrival. With scan_en free that register is chosen from more registers than with
+# scan_en held at 1, as sign-off holds it, so the reference differs. In the fifth full
+# pass this repair left scan_out[15] with positive slack and sign-off read -4.7 ps at FF.
+# The repair therefore asks 25 ps more at the scan outputs than the budget; the shift
+# constraints themselves are unchanged.
+set_output_delay {*}[at_mean_arrival scan_clk] -min -25 [get_ports scan_out*]
 repair_timing -hold -hold_margin 8 -max_utilization 80
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
