@@ -119,8 +119,12 @@ check-floorplan: $(CHECK_DB)
 early: $(EARLY_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out build/signoff-early
 
+# CI's flow half ends with the floorplan and scan chain check. The early sign-off run
+# (make early) took 1,279 s of the 3,004 s of the clean-clone CI run of commit b292c7d,
+# and the full sign-off run of make signoff repeats its three checks (constraints,
+# exceptions, port budgets) on the routed database, so CI leaves it out.
 ci-flow: stitch
-	$(MAKE) --no-print-directory -j2 --output-sync=target early check-floorplan
+	$(MAKE) --no-print-directory check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/sig $(BUILD_DIR)/*.odb $(BUILD_DIR)/1_synth.v

@@ -1,14 +1,13 @@
 # CONTINUOUS INTEGRATION
 # The function checks on the RTL and bench run beside the flow through scan stitching,
-# which ends with the early sign-off run and the floorplan check on the stitched
-# placement. The early run needs the chains, because the scan ports' functional bounds
-# match no path before them.
+# which ends with the floorplan and scan chain check on the stitched placement. The
+# early sign-off run (make early) is left out of CI, since it alone took 1,279 s and
+# the full sign-off run repeats its checks on the routed database (see ci-flow).
 .PHONY: ci ci-function
 
 # The two halves share the 15 cores of the CI machine without oversubscribing it. The
 # flow keeps the eight threads of the full runs, because a run repeats exactly only at the
-# same count, and the function checks take the other seven. The early run is given no -j,
-# but its timing sessions are single-threaded, six at a time (two modes at three corners).
+# same count, and the function checks take the other seven.
 CI_FUNCTION_JOBS ?= 7
 CI_FLOW_THREADS  ?= 8
 CI_LOG_DIR       ?= build/ci

@@ -137,7 +137,8 @@ Each was seen to fail once on the bad input named here.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: `make ci-function` (`signoff run` of lock, design, bench, coverage and mutants) beside `make ci-flow`. Each half writes its own log in build/ci, which is printed when it ends, and CI fails if either fails |
-| `make ci-flow` | Synthesis through scan stitching, then `signoff run --early` and the floorplan check side by side on the stitched placement |
+| `make ci-flow` | Synthesis through scan stitching, then the floorplan and scan chain check on the stitched placement |
+| `make early` | `signoff run --early` on the stitched placement (constraints, exceptions and taps before routing; left out of CI, since the full sign-off run repeats these checks on the routed database) |
 | `make dplace` | The flow through detailed placement (stages synth, floorplan, pdn, scan, place, repair, dplace) |
 | `make cts`, `make layout` | Scan stitching and the clock trunks and trees; then global and detailed routing, the ECO, fill, the final database and GDS |
 | `make eco` | Tap balance, slew and hold repair on the extracted routed database; the changed nets and those next to changed cells are routed in a scratch session that holds every other wire, and copied back (part of `make layout` since the fourth full pass) |
