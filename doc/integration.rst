@@ -374,9 +374,7 @@ before it reaches any synchronous reset or clock gate enable, so both edges
 of the reset reach the logic as timed paths. A domain is therefore in reset
 from the third rising edge of its clock after its reset falls until the
 fourth rising edge after it rises. A reset must be held low for at least
-four cycles of its own clock, and that clock must be running. The netlist of
-the fourth full pass predates the two extra flops, and in it the
-synchronizer drives its domain directly. The full rules are in the interface
+four cycles of its own clock, and that clock must be running. The full rules are in the interface
 specification, section Resets.
 
 .. list-table::
@@ -472,8 +470,12 @@ stage of every synchronizer. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. The scan stitching stage groups flops by functional clock.
 ``pclk`` gets one chain. ``clk_mem`` gets 15 times its share of the core and
 memory flops, rounded and at least 1, and ``clk_core`` gets the remaining
-chains. Each domain's flops are sorted along a Hilbert curve over the die and
-cut into runs of equal length. Each chain starts at its end nearer the west
+chains. Within a domain the flops are grouped by clock region (the regional
+gate or the root that clocks them), the regions are taken in the order of
+their centres along a Hilbert curve over the die, and the flops of each
+region are sorted along the same curve. Each domain's sequence is then cut
+into runs of equal length, so a shift crosses from one clock region to
+another only where the sequence does. Each chain starts at its end nearer the west
 edge, where the scan ports are. Every flop shifts the inverse of its
 predecessor's state, so a chain of odd length delivers ``scan_in`` inverted
 at ``scan_out``. The stage writes each chain's domain, length, first flop and
@@ -629,24 +631,28 @@ Abstract
 The abstract LEF describes ``hdmr`` as a ``CLASS BLOCK`` of 237.6 um x
 237.6 um, because LEF has no L-shaped outline. It is written with
 ``write_abstract_lef -bloat_occupied_layers``, which covers every occupied
-layer with a single obstruction over the whole block. In the fourth pass's
-abstract this is one rectangle from (0, 0) to (237.6, 237.6) on every metal
+layer with obstructions, and the views stage then cuts each full-box
+obstruction into two rectangles that follow the L: (0, 0) to
+(237.6, 118.8) and (0, 118.8) to (118.8, 237.6). This holds on every metal
 layer from M1 to M9, on Pad, and on the device layers (wells, implants,
 active and gate). The pins are the stubs of section Pins and the 22 M9
 straps, and the straps lie inside the M9 obstruction.
 
-As a result, the abstract blocks the notch on every layer even though the
-layout leaves it empty. A chip router can route neither over the block nor
-through the notch. To place the replay block in the notch, the chip needs an
-abstract whose obstructions follow the L, which the flow does not write yet.
-The final DEF and GDS show the notch empty.
+The notch, from (118.8, 118.8) to (237.6, 237.6), is free on every layer, as
+in the layout, so the chip can place the replay block there and route
+through it. A chip router cannot route over the L. ``make check-views``
+fails when an obstruction reaches into the notch
+(tests/cases/views_full_box_lef.sh).
 
 Views
 =====
 
-``make views`` writes the hand-off views beside the final database in
-``build/hdmr/``. If the layout is missing or out of date, it builds the
-layout first.
+``make views`` builds the hand-off folder ``build/hdmr/views/`` beside the
+final database. If the layout is missing or out of date, it builds the
+layout first. ``make check-views`` reads the folder back: the netlist links
+with the LEF and the Liberty, each SDC reads on the routed netlist with no
+unmatched object, the Liberty and LEF pins equal the ports, and no
+obstruction reaches into the notch.
 
 .. list-table::
    :header-rows: 1
@@ -654,34 +660,34 @@ layout first.
 
    * - File
      - Content
+   * - ``hdmr.gds``
+     - The final layout, with fill.
    * - ``hdmr.lef``
      - Abstract (section Abstract).
    * - ``hdmr_ss.lib``, ``hdmr_ff.lib``
      - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), functional
        mode, from the routed parasitics. Each corner is written in a session
-       of its own. Inputs are driven ideally, so the chip's own driver is
-       timed on top.
-   * - ``hdmr.sdc``
-     - The functional constraints followed by the scan port bounds, which
-       make up mode func of the sign-off run. It sources the sign-off command's
-       ``/opt/signoff/sdc.tcl`` and refers to inner register clock pins,
-       so it can be read only with the block's own netlist and parasitics.
-       The shift mode is in ``constraints/shift.sdc``.
-   * - ``6_final.v``, ``6_final.def``, ``6_final.spef``, ``6_final.gds``
-     - Netlist, layout, parasitics and GDS of the final database.
+       of its own, since with both corners loaded the fast view takes the
+       slow clock-to-output delays. Inputs are driven ideally, so the chip's
+       own driver is timed on top. The file's first line marks the arcs
+       through the SRAMs as estimates, since the SRAM views are typical
+       only.
+   * - ``hdmr.v``, ``hdmr.spef``
+     - Routed netlist and its extracted parasitics.
+   * - ``hdmr_func.sdc``, ``hdmr_shift.sdc``
+     - One SDC for each mode, written by OpenSTA after the mode's
+       constraints were read on the routed design. The port budgets are
+       plain numbers, each referenced with ``-reference_pin`` to the
+       register clock pin nearest the domain's mean arrival (section Clock
+       arrival), so they are read with this netlist. Nothing is sourced.
+       The files in ``constraints/`` stay the source.
 
-The present views and figures come from the fourth full pass. It ran
-``make signoff SIGNOFF_FLAGS=--record DROUTE_THREADS=12`` on a fresh clone of
-commit c0df5d3, at eight threads with detailed routing at twelve. A run
-repeats exactly only at the same thread counts, so we rebuild these views
+The views are rebuilt from the commit named in section Open at hand-off
 with::
 
-    git checkout c0df5d3
     make views NUM_THREADS=8 DROUTE_THREADS=12
 
-At later commits the same command builds the newer RTL and flow (the reset
-stages, the ECO stage in the chain and the new tree stage). Its views
-replace these only once the next full run is recorded.
+A run repeats exactly only at the same thread counts.
 
 Open at hand-off
 ================

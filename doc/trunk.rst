@@ -10,10 +10,11 @@ net with a double-spacing rule, on M6 and M7, to one tap: a regional gate
 clock. The router keeps every clock net above the leaves on M6 and M7. The
 tree builder builds each region's tree below its tap from SLVT buffers, at
 most 70 um apart. Regions that arrive more than one buffer step (24 ps)
-before the latest get BUFx4 delay buffers ahead of their branch driver, set
-on placement estimates at the tree stage and again on the extracted wires
-in the ECO stage, which also upsizes clock leaves that are over 62 ps of
-slew at SS. Each SRAM clock pin has a buffer of its own beside the macro,
+before the latest get BUFx4 delay buffers ahead of their branch driver on
+placement estimates at the tree stage. On the extracted wires, the ECO stage
+sets each region's count again to the one that gives the least core skew
+(latest less earliest sink), and upsizes clock leaves that are over 62 ps
+of slew at SS or splits those whose wire is too long. Each SRAM clock pin has a buffer of its own beside the macro,
 sized to bring it nearest its region's mean arrival. The memory clock has
 the same root and one branch, and ``pclk`` a small tree at the west edge.
 Every root mux selects ``scan_clk`` in shift mode. The reasons and the

@@ -235,10 +235,23 @@ def copy_wire(source_net, target_net):
         if opcode in (Decoder.PATH, Decoder.JUNCTION, Decoder.SHORT, Decoder.VWIRE):
             rule = None
             if decoder.peek() == Decoder.RULE:
+                # The decoder gives the layer's part of a non-default rule (the tree's
+                # double-spacing rule on clock nets), and the encoder wants the same part of
+                # the patched database's rule of that name. The sixth full pass stopped here,
+                # when the tap balance rerouted the input nets of the core branch drivers.
                 decoder.next()
-                rule = target.findNonDefaultRule(decoder.getRule().getName())
+                source_rule = decoder.getRule()
+                ndr = source_rule.getNonDefaultRule()
+                if ndr is None:
+                    sys.exit(f"ECO route: a layer rule without its non-default rule on {source_net.getName()}")
+                target_ndr = target.findNonDefaultRule(ndr.getName())
+                if target_ndr is None:
+                    target_ndr = target_tech.findNonDefaultRule(ndr.getName())
+                if target_ndr is None:
+                    sys.exit(f"ECO route: rule {ndr.getName()} is not in the patched database")
+                rule = target_ndr.getLayerRule(layer(source_rule.getLayer()))
                 if rule is None:
-                    sys.exit(f"ECO route: rule {decoder.getRule().getName()} is not in the patched database")
+                    sys.exit(f"ECO route: rule {ndr.getName()} has no part on {source_rule.getLayer().getName()} in the patched database")
             kind = decoder.getWireType()
             if opcode == Decoder.PATH:
                 if rule is None:
