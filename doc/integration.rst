@@ -9,13 +9,11 @@ Three functional clocks are asynchronous to each other, and a fourth clock
 replaces all of them in scan shift. The ports, formats and reset behaviour
 are given in the interface specification.
 
-The block is not signed off (section Open at hand-off). Every figure below
-comes from the fourth full pass, built from commit c0df5d3. The figures are
-taken from its run record *Fourth full pass*, its sign-off report, and the
-reports and views of its build, and the next full run will replace them.
-The RTL has changed since c0df5d3. Commit 027c6d5 added two reset stages
-after each synchronizer and a reset for ``lnk_rsp_status``, so the netlist
-and views of the fourth pass do not include those changes yet.
+The block is not signed off (section Open at hand-off). The figures below
+come from the sixth full pass, built from commit 2b6340b: its run record
+*Sixth full pass*, its sign-off report, and the reports and views of its
+build. The pin coordinates of section Pins were read on the fourth full
+pass's layout (commit c0df5d3) and have not been read again since.
 
 Outline
 =======
@@ -41,7 +39,7 @@ corners, in um from the south-west corner, are (0, 0), (237.6, 0),
 The outline was fixed at RTL freeze. The floorplan check fails on any other
 outline. The core keeps a margin of 2.16 um from every edge, including the
 notch edges. The notch has no rows, cells, wires or straps. The sign-off
-figure ``die_area_um2`` counts the bounding box (56,453.8 um2 in the fourth
+figure ``die_area_um2`` counts the bounding box (56,453.8 um2 in the sixth
 full pass), not the L.
 
 Pins
@@ -212,7 +210,7 @@ The port budgets count from the mean arrival of each domain's clock at its
 registers, not from the clock pin. The sign-off run takes, at every corner,
 the mean over register clock pins of the point midway between early and late
 arrival, leaving out SRAM pins. It then references each budget to the
-register whose arrival is nearest that mean. The fourth full pass gave these
+register whose arrival is nearest that mean. The sixth full pass gave these
 figures in ps:
 
 .. list-table::
@@ -227,37 +225,37 @@ figures in ps:
      - Farthest from the mean at SS
    * - ``clk_core``
      - func
-     - 301.6
-     - 235.0
-     - 198.0
+     - 249.8
+     - 195.2
+     - 165.8
      - 3,849
-     - 36.0 (limit 50)
+     - 34.7 (limit 50)
    * - ``clk_mem``
      - func
-     - 278.6
-     - 219.0
-     - 186.4
+     - 225.3
+     - 178.2
+     - 152.8
      - 643
-     - 14.5 (limit 46.9)
+     - 13.4 (limit 46.9)
    * - ``pclk``
      - func
-     - 87.0
-     - 66.2
-     - 54.6
+     - 87.4
+     - 66.3
+     - 54.8
      - 51
-     - 2.2 (limit 500)
+     - 2.6 (limit 500)
    * - ``scan_clk``
      - shift
-     - 361.4
-     - 277.8
-     - 230.7
+     - 309.3
+     - 237.5
+     - 198.0
      - 32
-     - 190.5 (limit 500)
+     - 138.6 (limit 500)
 
 Each clock pin in the Liberty views carries the block's tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The port arcs start at
 the clock pin and already include the tree, so a chip timed with the Liberty
-adds no clock latency of its own for the block. The fourth pass's views give,
+adds no clock latency of its own for the block. The sixth pass's views give,
 for the rising edge, in ps:
 
 .. list-table::
@@ -269,20 +267,20 @@ for the rising edge, in ps:
      - FF min
      - FF max
    * - ``clk_core``
-     - 274.4
-     - 369.9
-     - 180.0
-     - 244.3
+     - 229.8
+     - 291.1
+     - 151.5
+     - 197.0
    * - ``clk_mem``
-     - 258.6
-     - 311.7
-     - 171.3
-     - 212.6
+     - 207.5
+     - 251.3
+     - 141.0
+     - 173.3
    * - ``pclk``
-     - 81.2
-     - 93.8
-     - 50.4
-     - 58.8
+     - 81.7
+     - 92.6
+     - 50.1
+     - 58.6
 
 Port budgets
 ------------
@@ -359,9 +357,8 @@ mode ``scan_in`` is held still, and with ``scan_en`` at 0 no SI pin is
 selected.
 The Liberty views are written from the functional constraints only, without
 the scan port bounds that the sign-off run adds. They therefore show setup
-and hold for ``scan_in`` against ``clk_core`` (149 ps of hold on
-``scan_in[0]`` at SS in the fourth pass), which the chip does not need to
-meet. Shift mode has no Liberty view, so the chip times it against the shift
+and hold for ``scan_in`` against ``clk_core``, which the chip does not
+need to meet. Shift mode has no Liberty view, so the chip times it against the shift
 budgets above.
 
 Resets
@@ -457,8 +454,8 @@ Test mode and scan enable
 
 ``test_mode`` may change only while all three resets are asserted, in both
 directions. Both modes treat ``test_mode`` and ``scan_en`` as constants, so
-the Liberty gives them only a pin capacitance (6.15 fF and 5.07 fF at SS in
-the fourth pass) and no arcs. No run reports the delay from ``scan_en`` to
+the Liberty gives them only a pin capacitance (4.46 fF and 3.66 fF at SS in
+the sixth pass) and no arcs. No run reports the delay from ``scan_en`` to
 the scan flops and the regional gates.
 
 Scan chains
@@ -481,7 +478,7 @@ predecessor's state, so a chain of odd length delivers ``scan_in`` inverted
 at ``scan_out``. The stage writes each chain's domain, length, first flop and
 last flop to ``scan_chains.rpt`` in the build folder.
 
-.. list-table:: Chains of the fourth full pass
+.. list-table:: Chains of the sixth full pass
    :header-rows: 1
 
    * - Chains
@@ -490,24 +487,22 @@ last flop to ``scan_chains.rpt`` in the build folder.
      - At ``scan_out``
    * - 0 to 11
      - ``clk_core``
-     - 1,084 (chains 0 and 6) or 1,085
+     - 1,084 (chain 0) or 1,085
      - true for 1,084, inverted for 1,085
    * - 12 to 14
      - ``clk_mem``
-     - 979
-     - inverted
+     - 979 (chains 12 and 13) or 980 (chain 14)
+     - inverted for 979, true for 980
    * - 15
      - ``pclk``
-     - 78
-     - true
+     - 79
+     - inverted
 
-The chains hold 16,033 scan flops, and loading them takes 1,085 ``scan_clk``
-cycles. In the fourth pass, the scan check (``make check-scan``) shifted a
-pattern through all 16 chains of the final netlist. Commit 027c6d5 adds a few
-scan flops (the second new reset stage in each domain and the response
-status bits), so the next full run's chain lengths will differ slightly. The
-rule above does not change. The value of ``scan_out`` outside shift is not
-specified.
+The chains hold 16,036 scan flops, and loading them takes 1,085 ``scan_clk``
+cycles. In the sixth pass, the scan check (``make check-scan``) shifted a
+pattern through all 16 chains of the final netlist, then applied all three
+resets and completed one host-path read. The value of ``scan_out`` outside
+shift is not specified.
 
 Power
 =====
@@ -521,7 +516,7 @@ grid places M9 and M8 straps at a pitch of 21.6 um, with 1.6 um between
 Below these layers are M7 straps (0.544 um at 10.8 um), M6 and M5 straps
 (at 5.4 um) and M1 and M2 rails. A V8 array sits at every M8 and M9
 crossing. Positions are strap centres in um, for k = 0 to 10, taken from the
-layout of the fourth full pass.
+layout of the sixth full pass.
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +550,7 @@ drop along the straps to the figures below.
 Power and IR drop
 -----------------
 
-The sign-off run of the fourth full pass measured the power on the workload
+The sign-off run of the sixth full pass measured the power on the workload
 bench run (13.4 us, mode func) at TT, 0.7 V, with parasitics extracted from
 the final layout.
 
@@ -565,20 +560,22 @@ the final layout.
    * - Part
      - Power (mW)
    * - Clock network
-     - 11.8
+     - 11.6
    * - Registers
-     - 20.8
+     - 20.9
    * - Combinational logic
-     - 12.7
+     - 12.6
    * - SRAMs
      - 99.6
    * - Total (207 mA at 0.7 V, 2.5 mW of it leakage)
-     - 145.0
+     - 144.7
 
 Activity comes from a simulation without cell delays, so glitch power is not
 included. The SRAM figure is the sum of each macro's Liberty power at the
 workload's activity and a fixed power per macro from the sign-off
-configuration. The IR analysis loaded each macro with that sum:
+configuration. The IR analysis loaded each macro with that sum. The
+per-macro figures below were read in the fourth full pass; the sixth
+pass's SRAM total is the same 99.6 mW:
 
 .. list-table::
    :header-rows: 1
@@ -619,8 +616,8 @@ configuration. The IR analysis loaded each macro with that sum:
      - 3.14
      - 4.48
 
-The static drop was 15.9 mV on ``VDD`` (2.27%, at landing lane 6) and
-16.8 mV on ``VSS`` (2.40%, at landing lane 3). The limit is 3% of 0.7 V. The
+The static drop was 15.8 mV on ``VDD`` (2.26%, at landing lane 6) and
+16.7 mV on ``VSS`` (2.39%, at landing lane 3). The limit is 3% of 0.7 V. The
 SRAM views are typical only, so these power and IR figures are estimates.
 When the chip's sign-off run treats ``hdmr`` as a hardened block, it takes
 this run's power by default.
@@ -692,31 +689,32 @@ A run repeats exactly only at the same thread counts.
 Open at hand-off
 ================
 
-The sign-off run of the fourth full pass ended SIGNOFF FAIL with 24 checks
-passed. Hold and clock-pin slew below stayed open in that run, and the core
-clock's insertion and skew failed the project's clock check
-(``make check-clocks``). Each item has a row in the pending list.
+The views and figures above come from the sixth full pass. It ran ``make
+signoff SIGNOFF_FLAGS=--record DROUTE_THREADS=12`` on a fresh clone, first
+at commit 9442489, where it stopped in the ECO route, and then at commit
+2b6340b in the same build folder, which kept the stages up to the detailed
+route by their content signatures. Its sign-off run ended SIGNOFF FAIL with
+25 checks passed. Each item below has a row in the pending list.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Item
-     - Fourth full pass
+     - Sixth full pass
      - Limit
-   * - Hold at FF, both modes (5 landing SRAM read addresses)
-     - -7.3 ps
-     - 0 ps
-   * - Clock-pin slew at TT (8 of 16,076 pins)
-     - 61.6 ps
-     - 60 ps
-   * - Core clock insertion at SS with the 5% late derate
-     - 388.4 ps
-     - 350 ps
-   * - Core clock skew at SS with the 5% late derate
-     - 87.8 ps
-     - 80 ps
+   * - Router markers on the final database (corner spacing on M2 to M5,
+       end-of-line rules on M2 to M4)
+     - 309
+     - 0
+   * - Deck markers M2.S.6 and M3.S.6 (corner-to-corner spacing) in the
+       116 windows run
+     - 131
+     - 0
 
-Setup passed in both modes at every corner (+28.4 ps worst). Routing, DRC,
-LVS and IR drop passed. The capture combination of ``test_mode`` and
-``scan_en`` is not timed in any mode.
+Each router marker pairs a wire that the ECO route rerouted with one that
+it held. Setup and hold passed in both modes at every corner (+7.9 ps and
++6.8 ps worst), and LVS, clock-pin slew, port skew and IR drop passed. The
+core clock meets 350 ps of insertion (305.6 ps) and 80 ps of skew
+(52.9 ps). The capture combination of ``test_mode`` and ``scan_en`` is not
+timed in any mode.

@@ -568,6 +568,47 @@ and its tree reaches about 119 um each way. The memory domain has no gates
 and uses the same 333 ps as trunk and tree. The built tree's figures against
 this budget are in the run record Core clock trunk.
 
+Known risks, as built
+---------------------
+
+The three known risks, measured on the sixth full pass (commit 2b6340b,
+``make risk-paths`` at SS with the 5% derates on the routed database and
+its SPEF; that pass is not signed off). Slack is setup slack in ps, and each
+stage is one core cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Path
+     - Slack
+   * - Merge stage 0: slot read address into the landing and host buffers
+     - +460.7
+   * - Merge stage 1: buffer read into the buffers' output registers
+     - +520.9
+   * - Merge stage 2: output registers into the 512 merge bits
+     - +564.1
+   * - Merge stage 3: merge bits into the response and backlog registers
+     - +617.5
+   * - Merge stage 4: response register to ``lnk_rsp_data``
+     - +373.7
+   * - Registered select into the 512 merge bits
+     - +375.4
+   * - Bias decision: tag compare in the tag SRAM's read cycle
+     - +285.8
+   * - Bias decision: page-bit select in the bias SRAM's read cycle
+     - +333.6
+   * - Bias decision: flip match
+     - +735.5
+   * - Regional gate enables (host buffer to lookup), no exception
+     - +237.6 to +331.9
+
+A line read from a landing or host buffer thus takes five cycles from the
+read issue to ``lnk_rsp_data``. The bench probe
+(``make -f mk/bench.mk bench-probe``) asserts that a line read from a buffer
+reaches ``lnk_rsp`` within four core cycles when the response channel is
+free.
+
 Power grid and IR drop
 ----------------------
 

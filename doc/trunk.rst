@@ -23,12 +23,13 @@ budget are in the specification, section Clock trunks.
 Regions
 =======
 
-Figures are from the fifth full pass (commit 2641a1d) at SS with the 5%
+Figures are from the sixth full pass (commit 2b6340b) at SS with the 5%
 late derate, on the routed database with its extracted SPEF: insertion
 (latest arrival after the clock port) and skew from ``make check-clocks``,
 and the worst setup slack of each gate's enable from ``make risk-paths``.
 Tap locations are in um from the die's south-west corner. Branch lengths
-are routed lengths from ``scripts/trunk_layers.py``.
+are routed lengths from ``scripts/trunk_layers.py``, with the part on M6
+and M7 in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -45,83 +46,83 @@ are routed lengths from ``scripts/trunk_layers.py``.
      - (41.0, 171.3)
      - 977
      - 0
-     - 166 (154)
-     - 286.3
-     - 33.9
-     - +335.1
+     - 169 (160)
+     - 288.7
+     - 31.1
+     - +331.9
    * - Trackers
      - (62.8, 120.1)
      - 5,991
-     - 1
-     - 136 (135)
-     - 300.3
-     - 18.7
-     - +302.5
+     - 0
+     - 136 (134)
+     - 273.3
+     - 20.2
+     - +263.0
    * - Host buffer
      - (178.4, 68.1)
      - 1,034
      - 0
-     - 211 (211)
-     - 293.0
-     - 22.1
-     - +222.7
+     - 212 (210)
+     - 298.9
+     - 23.4
+     - +237.6
    * - Landing-buffer read side
      - (133.6, 19.9)
      - 521
-     - 1
-     - 157 (155)
-     - 295.9
-     - 17.0
-     - +302.6
+     - 0
+     - 158 (156)
+     - 270.3
+     - 17.6
+     - +260.6
    * - Merge and response
      - (128.1, 76.6)
      - 3,842
-     - 1
-     - 158 (106)
-     - 337.1
-     - 52.0
-     - +272.7
+     - 0
+     - 159 (107)
+     - 305.6
+     - 47.7
+     - +250.6
    * - Free core clock
      - (168.2, 109.7)
      - 692
      - 1
-     - 189 (181)
-     - 292.3
-     - 21.3
+     - 188 (185)
+     - 296.7
+     - 22.9
      - no gate
    * - clk_core
      -
      - 13,057
      -
      -
-     - 337.1
-     - 84.7
+     - 305.6
+     - 52.9
      -
    * - clk_mem
      - centre of the strip
      - 2,956
      -
      - 149 (148)
-     - 261.6
-     - 31.4
+     - 263.9
+     - 37.2
      -
    * - pclk
      - west edge
      - 87
      -
      -
-     - 96.6
-     - 4.3
+     - 97.2
+     - 5.2
      -
 
 Of the 13,039 core flops, 12,347 (94.7%) are behind a regional gate,
 against the specification's 90%. No exception covers any enable path.
 
-The limits are 350 ps of insertion and 80 ps of skew in each domain. Every
-domain meets insertion. The core clock misses skew by 4.7 ps: its latest
-sinks are the response head and merge line registers on one merge leaf
-(``clknet_leaf_150_gclk_merge``), 20 ps after the rest of that region, and
-its earliest are lookup registers, whose region has no delay buffer.
+The limits are 350 ps of insertion and 80 ps of skew in each domain, and
+every domain meets both. The core clock's latest sink is on one merge leaf
+(``clknet_leaf_150_gclk_merge``, 305.6 ps), whose 20 registers spread over
+43 um with the BUFx8 driver at one end, about 7 ps after any other leaf. Its
+earliest sinks are landing registers (252.7 ps).
 
 How it got here
 ===============
@@ -134,4 +135,8 @@ pass's databases (run records *Fourth full pass* and *Fifth full pass*):
 tree buffers at most 70 um apart, balancing within one step of the latest
 region, SLVT root muxes and gates in place of LVT, and the clock nets above
 the leaves on M6 and M7, which took the core clock's latest arrival at
-global route from 398.6 to 371.0 ps.
+global route from 398.6 to 371.0 ps. The sixth pass took the
+core skew from 84.7 to 52.9 ps and insertion to 305.6 ps: the ECO stage
+sets the delay buffers for the least skew instead of the nearest mean, and
+removed the merge and landing regions' buffers (run record *Sixth full
+pass*).

@@ -162,3 +162,27 @@ named in the first column.
      - not run
      - not run
      - 5 region hops against 651
+   * - Core balance on the skew and scan output hold margin, ECO edit alone on the fifth pass's routed database (Sixth full pass, Trial)
+     - ECO edit
+     - +7.5
+     - 0
+     - +8.0 (FF); scan_out[15] +33.3 (FF, shift, before routing)
+     - not run
+     - not run
+     - core skew 60.1 ps after balance, against 84.7
+   * - Sixth pass, first invocation: stopped in the ECO route's copy of wires with a non-default rule (Sixth full pass)
+     - ECO route
+     - +36.5 (extracted, before the ECO)
+     - 0
+     - -8.1 (FF, before the ECO repair)
+     - 0
+     - 0 router markers; ECO route 0 markers, copy stopped
+     - not recorded
+   * - Sixth pass: ECO balance on the skew, scan output margin, wire patches kept, stitching by region, full sign-off run (Sixth full pass)
+     - GDS, sign-off
+     - +17.2 (flow); +7.9 (sign-off)
+     - 0
+     - +7.6 (FF); +6.8 (FF, shift)
+     - 0
+     - 0 router markers in the route and the ECO route; sign-off found 309 router markers, each beside an ECO-routed wire, and 131 deck markers (corner spacing)
+     - 22,876 with taps

@@ -9,9 +9,9 @@ reads, and reads of pages that are changing bias, ask the host first. The
 block is one flat level in ASAP7 at 1.0 GHz with 18 SRAM macros, built by the
 project's own Yosys and OpenROAD scripts.
 
-<img src="runs/fifth_layout.png" width="320" alt="Routed layout">
+<img src="runs/sixth_layout.png" width="320" alt="Routed layout">
 
-The picture is the routed design of the run record *Fifth full pass*:
+The picture is the routed design of the run record *Sixth full pass*:
 lookup macros in the north-west quarter, host buffers and landing buffers
 along the south, and the empty notch in the north-east.
 
@@ -20,28 +20,37 @@ along the south, and the empty notch in the north-east.
 The design is **not signed off**. The RTL was frozen at commit 8f47029,
 with the outline (a 237.60 um box with its north-east quarter cut away,
 42,340.32 um2 of die, specification section Outline), and changed after
-freeze only for the review rows S5 and S7 (commit 027c6d5). In the fifth
-full pass, `make signoff` on a fresh clone of commit 2641a1d built the
-design from RTL to GDS and views unaided, ran `signoff run` in full and then
-the own checks (run record *Fifth full pass*). The router and the ECO route
-left no marker. The sign-off run ended SIGNOFF FAIL with 22 checks passed. Setup passes in both modes at every corner (+7.1 ps worst), and hold now passes at FF in the functional mode (+3.8 ps), and clock-pin slew and core insertion meet their limits. It failed on routing, DRC and LVS, because the ECO edit's extraction had dropped every wire patch of the routed database (fixed in the flow since, commit f1bc376, not yet through a full run), on one shift-mode output hold (-4.7 ps on `scan_out[15]`), and on three pending rows whose misses are gone. Core skew (84.7 ps), which the project's own check measures, misses too. Each miss is a row of signoff/pending. The SRAM views are typical only, so paths
-through the SRAMs are estimates.
+freeze only for the review rows S5 and S7 (commit 027c6d5). In the sixth
+full pass, `make signoff` on a fresh clone built the design from RTL to
+GDS and views, ran `signoff run` in full and then the own checks (run
+record *Sixth full pass*). It stopped once in the ECO route's copy of a
+wire with a non-default rule, and was run again at the fix, commit
+2b6340b, which kept every stage up to the detailed route by its content
+signature. The sign-off run ended SIGNOFF FAIL with 25 checks passed: setup
+(+7.9 ps worst) and hold (+6.8 ps worst) pass in both modes at every
+corner, and LVS, clock-pin slew, port skew, IR drop and every constraint
+check pass. It failed on routing (309 router markers, each between a wire
+that the ECO route rerouted and one that it held) and DRC (131
+corner-to-corner spacing markers on M2 and M3, of the same kind, not yet
+matched to nets). Each miss is a row of
+signoff/pending. Every own check passed. The SRAM views are typical only,
+so paths through the SRAMs are estimates.
 
 | Target | Limit | Measured on the routed database | Run |
 |---|---|---|---|
 | Device-bias throughput | 1,000 lines per 1,000 cycles | 1,000 (9,212 lines in 9,216 cycles, rounded) | bench run workload |
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +6.3 ps (flow, extracted; sign-off command: +7.1 ps over all clocks, both modes) | Fifth full pass |
-| clk_mem setup at SS | WNS >= 0 | +41.5 ps (flow, extracted) | Fifth full pass |
-| Hold at SS and FF, both modes | >= 0 | +3.8 ps at FF in the functional mode; shift mode -4.7 ps on the output `scan_out[15]` (missed), +3.8 ps on the registers | Fifth full pass, sign-off command |
-| Insertion delay per domain | <= 350 ps | core 337.1 ps, memory 261.6 ps, `pclk` 96.6 ps | Fifth full pass, `make check-clocks` |
-| Skew per domain, across regions | <= 80 ps | core 84.7 ps (missed: one merge leaf 20 ps after its region, and the lookup region early), memory 31.4 ps, `pclk` 4.3 ps | Fifth full pass, `make check-clocks` |
-| Clock-pin slew at TT | <= 60 ps | met on every pin in both modes | Fifth full pass, sign-off command |
-| Core flops behind a regional gate | >= 90% | 94.7% (12,347 of 13,039) | Fifth full pass, `make check-clocks` |
-| Regional gate enable setup at SS | >= 0, no exception | +222.7 ps (host buffer) to +335.1 ps (lookup), no exception on any enable path | Fifth full pass, `make risk-paths` |
-| SLVT share of cells | <= 32% | 1.2% (the clock tree's buffers, root muxes and gates) | Fifth full pass, `make check-clocks` |
-| Static IR drop per rail | <= 3% | 2.26% (VDD, 15.8 mV), 2.39% (VSS, 16.7 mV), sign-off command | Fifth full pass |
-| Starting utilization over the L | 53% | 52.6% at floorplan, 56.9% routed | Fifth full pass |
-| Instances | about 50,000 (planned) | 76,521 cells from synthesis at `SNOOP_ENTRIES` 16; 93,571 and 7,298 taps routed, after 9,056 hold buffers were inserted at the tree and global-route stages (10,093 in the fourth pass) | Fifth full pass |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +17.2 ps (flow, extracted; sign-off command: +7.9 ps over all clocks, both modes) | Sixth full pass |
+| clk_mem setup at SS | WNS >= 0 | +31.2 ps (flow, extracted) | Sixth full pass |
+| Hold at SS and FF, both modes | >= 0 | +7.6 ps at FF in the functional mode, +6.8 ps at FF in shift mode, scan outputs included | Sixth full pass, sign-off command |
+| Insertion delay per domain | <= 350 ps | core 305.6 ps, memory 263.9 ps, `pclk` 97.2 ps | Sixth full pass, `make check-clocks` |
+| Skew per domain, across regions | <= 80 ps | core 52.9 ps, memory 37.2 ps, `pclk` 5.2 ps | Sixth full pass, `make check-clocks` |
+| Clock-pin slew at TT | <= 60 ps | 50.6 ps at worst, both modes | Sixth full pass, sign-off command |
+| Core flops behind a regional gate | >= 90% | 94.7% (12,347 of 13,039) | Sixth full pass, `make check-clocks` |
+| Regional gate enable setup at SS | >= 0, no exception | +237.6 ps (host buffer) to +331.9 ps (lookup), no exception on any enable path | Sixth full pass, `make risk-paths` |
+| SLVT share of cells | <= 32% | 1.2% (the clock tree's buffers, root muxes and gates) | Sixth full pass, `make check-clocks` |
+| Static IR drop per rail | <= 3% | 2.26% (VDD, 15.8 mV), 2.39% (VSS, 16.7 mV), sign-off command | Sixth full pass |
+| Starting utilization over the L | 53% | 52.6% at floorplan, 56.8% routed | Sixth full pass |
+| Instances | about 50,000 (planned) | 76,521 cells from synthesis at `SNOOP_ENTRIES` 16; 92,527 and 7,298 taps routed, after 7,774 hold buffers were inserted at the tree and global-route stages (9,056 in the fifth pass) | Sixth full pass |
 
 ## What is closed and what is open
 
@@ -63,40 +72,41 @@ Closed:
 - The own checks: floorplan and scan chains, scan shift with the reset and
   read after it, four-state reset simulation, clock, share and utilization
   figures, the hand-off views, and the known-risk paths.
-- Core and memory clock insertion within 350 ps, clock-pin slew, setup in
-  both modes at every corner, hold at every register endpoint in both
-  modes, IR drop, and budgets for every port in both modes, in one unaided
-  `make signoff` on a fresh clone (fifth full pass). The router and the ECO
-  route reported no marker, but the sign-off routing check did (below).
+- Core and memory clock insertion within 350 ps and skew within 80 ps,
+  clock-pin slew, setup and hold in both modes at every corner (scan
+  outputs included), LVS, the GDS against the database, IR drop, and
+  budgets for every port in both modes (sixth full pass).
 
 Open (each with its figure in signoff/pending or in the run records):
 
-- Routing, DRC and LVS of the fifth pass: the router's corner-spacing rules
-  on M2 to M7, V1.M2.EN.2 and three more deck rules over the whole die, and 13 database shapes on M2 missing from the GDS. The ECO
-  edit extracted in the session that wrote its database, and extraction
-  dropped the routed database's 154,694 wire patches. The extraction now
-  runs in a session of its own (commit f1bc376), which kept every patch on
-  this pass's routed database; a full run has not yet been made with it.
-- Shift-mode output hold at FF, -4.7 ps on `scan_out[15]`, which the flow's
-  shift-mode hold repair does not cover.
-- Core clock skew 84.7 ps (limit 80): one merge leaf arrives 20 ps after
-  the rest of its region, and the lookup region, with no delay buffer,
-  arrives first. The ECO stage now splits a clock leaf whose sinks are far
-  apart (commit 6f65987), and the ECO route makes up to three attempts, but
-  neither has been through a full run, and the three-attempt loop has not
-  yet been seen to converge.
+- Routing and DRC of the sixth pass: 309 router markers (corner spacing
+  on M2 to M5, end-of-line rules on M2 to M4) and 131 deck markers
+  (M2.S.6, M3.S.6). Each router marker pairs a net that the ECO route
+  rerouted with a net that it held as a special wire (the deck markers
+  were not matched to nets), and the scratch
+  session's own check, which reported 0 markers, does not apply these
+  rules between them. A check of the whole database after the copy, with
+  the marker nets routed again, is the planned fix and is not yet in the
+  ECO stage.
 - The instance count is far above the planned 50,000, at every accepted
   `SNOOP_ENTRIES`. The specification carries the measured size. The largest
-  class of hold buffers sits on paths from the input ports, whose minimum input delay is 0
-  from the domain's mean clock arrival (3,260 of 9,307 in the fifth pass's
-  netlist, `scripts/hold_classes.py`). Stitching by clock region, which
-  took the shift hops between regions from 651 to 5 on the fourth pass's
-  placement, is not yet in a full run.
+  class of hold buffers sits on paths from the input ports, whose minimum
+  input delay is 0 from the domain's mean clock arrival (3,636 of 8,258 in
+  the sixth pass's netlist, `scripts/hold_classes.py`). Stitching by clock
+  region removed the class of scan inputs across regions (999 buffers in
+  the fifth pass, none in the sixth).
 - The planned pre-placed spur along the landing strip was not built.
-- CI takes 43 to 50 minutes against an aim of 20: the flow half alone
-  takes about 43 (placement about 14 and the early sign-off run about 20),
-  and the function checks run beside it. A clean-clone `.ci/run` of commit
-  b292c7d passed in 3,005 s, reniced beside this pass's detailed route.
+- CI took 43 to 50 minutes against an aim of 20. The early sign-off run,
+  1,279 s of the 3,004 s clean-clone run of commit b292c7d, is now left out
+  of CI (commit 7ea7632), since the full sign-off run repeats its checks;
+  CI's flow half then ends with placement, scan stitching and the floorplan
+  check. No clean-clone CI run has been timed since.
+- The ECO stage's core balance works on whole regions. One merge leaf
+  (`clknet_leaf_150_gclk_merge`, 20 registers over 43 um, driver at one
+  end) is the latest core sink; the stage does not yet treat a late leaf
+  or branch inside a region.
+- The stage signatures include each input's path as `sha256sum` prints it,
+  so a build folder is reused only under the same spelling of `BUILD_DIR`.
 - Six mutants survive the sign-off bench (mutants check passes: all 27 of
   30, control 17 of 20, on the RTL after the reset change). None of them
   changes what the ports show under the interface specification, so none
