@@ -105,6 +105,14 @@ Open (each with its figure in signoff/pending or in the run records):
   (`clknet_leaf_150_gclk_merge`, 20 registers over 43 um, driver at one
   end) is the latest core sink; the stage does not yet treat a late leaf
   or branch inside a region.
+- Release 1.0 is not declared, and `signoff run --release` has not been
+  run, because no build is signed off.
+- The hand-off SDCs reference each port budget to an inner register clock
+  pin (`-reference_pin`), so they are read with this block's netlist, and
+  the Liberty views list VDD and VSS as plain pins.
+- The ECO route's scratch session reached 0 markers in its first attempt
+  in the sixth pass, so its three-attempt loop has not yet been seen to
+  act.
 - The stage signatures include each input's path as `sha256sum` prints it,
   so a build folder is reused only under the same spelling of `BUILD_DIR`.
 - Six mutants survive the sign-off bench (mutants check passes: all 27 of
