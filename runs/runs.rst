@@ -186,3 +186,11 @@ named in the first column.
      - 0
      - 0 router markers in the route and the ECO route; sign-off found 309 router markers, each beside an ECO-routed wire, and 131 deck markers (corner spacing)
      - 22,876 with taps
+   * - Clean-clone CI of commit 6189e1e, early sign-off run left out (Sixth full pass, CI)
+     - scan stitching, floorplan check
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 1,071 s in all (function half 284 s, flow half 1,070 s)

@@ -262,3 +262,14 @@ Run by hand on the same build from commit 2b6340b's tree:
   pin stubs and 45 um of the merge branch on M4 (doc/trunk.rst).
 - The layout picture runs/sixth_layout.png (560 pixels square) was drawn
   from the final database by flow/pictures.tcl and scaled down.
+
+CI
+--
+
+After the record above, ``.ci/run`` ran on a fresh clone of commit 6189e1e
+with ``CI=true`` and an empty HOME, alone on the machine, and passed in
+1,071 s. The function half (lock, design, bench, coverage and mutants) took
+284 s. The flow half took 1,070 s: synthesis 82 s, floorplan 8 s, power grid
+106 s, scan swap 9 s, placement 678 s, repair 83 s, detailed placement 36 s,
+stitching 55 s, then the floorplan and scan chain check. The early sign-off
+run is no longer part of it (commit 7ea7632).

@@ -96,11 +96,12 @@ Open (each with its figure in signoff/pending or in the run records):
   region removed the class of scan inputs across regions (999 buffers in
   the fifth pass, none in the sixth).
 - The planned pre-placed spur along the landing strip was not built.
-- CI took 43 to 50 minutes against an aim of 20. The early sign-off run,
-  1,279 s of the 3,004 s clean-clone run of commit b292c7d, is now left out
-  of CI (commit 7ea7632), since the full sign-off run repeats its checks;
-  CI's flow half then ends with placement, scan stitching and the floorplan
-  check. No clean-clone CI run has been timed since.
+- CI's aim is 20 minutes. A clean-clone `.ci/run` of commit 6189e1e
+  (`CI=true`, empty HOME, idle machine) passed in 1,071 s: the function
+  half in 284 s beside the flow half in 1,070 s, of which placement took
+  678 s. The early sign-off run (1,279 s of the 3,004 s run of commit
+  b292c7d) is left out of CI since commit 7ea7632, as the full sign-off run
+  repeats its checks. CI's time on the CI machine itself was not measured.
 - The ECO stage's core balance works on whole regions. One merge leaf
   (`clknet_leaf_150_gclk_merge`, 20 registers over 43 um, driver at one
   end) is the latest core sink; the stage does not yet treat a late leaf
