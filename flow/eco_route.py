@@ -5,7 +5,9 @@
 # net whose shapes are fixed special wires, and only the nets listed in ECO_NETS, whose
 # wires the ECO removed, are routed globally and in detail. Their new wires are then
 # copied into the patched database, which is read beside the scratch design, and that
-# database is written as the ECO's output.
+# database is written as the ECO's output. This is one round of flow/eco_route.sh: a later
+# round starts from the previous round's database and its DEF, and routes the nets that the
+# router's check of that whole database named (flow/eco_markers.tcl).
 #
 # With ECO_ROUTE=0 nothing is held or routed, and the listed nets' wiring is copied from
 # the DEF as it stands; given a routed DEF, that checks the copy against the original.
@@ -64,6 +66,13 @@ if more and os.path.exists(more):
     print(f"ECO added {added} nets named by earlier markers", flush=True)
 
 route = os.environ.get("ECO_ROUTE", "1") != "0"
+if route:
+    # A later round starts from the previous round's routed database, in which the listed
+    # nets (those that its whole-database check named) still have their wiring.
+    for name in reroute:
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
 if route and os.path.exists(os.environ["ECO_DRC"]):
     os.remove(os.environ["ECO_DRC"])
 if route:
