@@ -160,7 +160,7 @@ Each was seen to fail once on the bad input named here.
 | `make early` | `signoff run --early` on the stitched placement (constraints, exceptions and taps before routing; left out of CI, since the full sign-off run repeats these checks on the routed database) |
 | `make dplace` | The flow through detailed placement (stages synth, floorplan, pdn, scan, place, repair, dplace) |
 | `make cts`, `make layout` | Scan stitching and the clock trunks and trees; then global and detailed routing, the ECO, fill, the final database and GDS |
-| `make eco` | Tap balance, slew and hold repair on the extracted routed database; the changed nets and those next to changed cells are routed in a scratch session that holds every other wire, and copied back (part of `make layout` since the fourth full pass) |
+| `make eco` | Tap balance, slew and hold repair on the extracted routed database; the changed nets and those next to changed cells are routed in a scratch session that holds every other wire, and copied back; the router then checks the whole database with every net ordinary, and up to four more rounds route again the nets that its markers name (part of `make layout` since the fourth full pass) |
 | `make views` | The hand-off folder build/hdmr/views with the GDS, abstract LEF, Liberty at SS and FF, routed netlist, SPEF and an SDC for each mode (`func`, `shift`) that OpenSTA writes from the constraints read on the routed design. Each Liberty file is written with its corner alone and marks arcs through the SRAMs as estimates. The abstract blocks the L, not the notch. The LEF and Liberty also stay beside the final database |
 | `make signoff` | Builds to GDS at eight threads, runs `signoff run signoff/hdmr.toml` in full and then the own checks |
 | `make bench` | The testbench runs with Verilator, locally |
