@@ -7,7 +7,7 @@
 # copied into the patched database, which is read beside the scratch design, and that
 # database is written as the ECO's output. This is one round of flow/eco_route.sh: a later
 # round starts from the previous round's database and its DEF, and routes the nets that the
-# router's check of that whole database named (flow/eco_markers.tcl).
+# router's check of that whole database named.
 #
 # With ECO_ROUTE=0 nothing is held or routed, and the listed nets' wiring is copied from
 # the DEF as it stands; given a routed DEF, that checks the copy against the original.

@@ -38,7 +38,7 @@ $(eval $(call route_signature,stitch,$(BUILD_DIR)/3_3_dplace.odb flow/scan_stitc
 $(eval $(call route_signature,cts,$(BUILD_DIR)/4_1_stitch.odb flow/cts.tcl $(ROUTE_SDC) $(ROUTE_COMMON),$(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(CLOCK_LIB_GROUPS)))
 $(eval $(call route_signature,groute,$(BUILD_DIR)/4_2_cts.odb flow/groute.tcl $(ROUTE_SDC) $(SHIFT_SDC) $(ROUTE_COMMON),))
 $(eval $(call route_signature,droute,$(BUILD_DIR)/5_1_groute.odb flow/droute.tcl $(ROUTE_SDC) $(ROUTE_COMMON),$(DROUTE_THREADS)))
-$(eval $(call route_signature,eco,$(BUILD_DIR)/5_2_droute.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_route.py flow/eco_route.sh flow/eco_markers.tcl flow/eco_check.tcl $(ROUTE_SDC) $(SHIFT_SDC) $(ROUTE_COMMON),$(DROUTE_THREADS)))
+$(eval $(call route_signature,eco,$(BUILD_DIR)/5_2_droute.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_route.py flow/eco_route.sh flow/eco_check.tcl $(ROUTE_SDC) $(SHIFT_SDC) $(ROUTE_COMMON),$(DROUTE_THREADS)))
 $(eval $(call route_signature,finish,$(BUILD_DIR)/5_3_eco.odb flow/finish.tcl $(ROUTE_SDC) $(SHIFT_SDC) $(ROUTE_COMMON),))
 $(eval $(call route_signature,gds,$(BUILD_DIR)/6_final.def $(GDS_FILES) mk/route.mk,$(MACRO_LEFS)))
 
@@ -59,10 +59,9 @@ $(BUILD_DIR)/5_2_droute.odb: $(BUILD_DIR)/sig/droute.sig | $(LIB_FILES) $(FF_LIB
 
 # The ECO repairs slew and hold on the extracted routed database (flow/eco.tcl), routes the
 # nets that it changed, and those next to changed cells, in a scratch session that holds
-# every other wire (flow/eco_route.py). The router then checks the whole database with
-# every net ordinary (flow/eco_markers.tcl), and up to four more rounds route again the nets
-# that its markers name (flow/eco_route.sh). The check of the last round times the result
-# (flow/eco_check.tcl), and the final database is made from its output.
+# every other wire (flow/eco_route.py), and times the result (flow/eco_check.tcl). On the
+# fourth full pass's database it routed without a marker, and the final database is now
+# made from its output.
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/sig/eco.sig | $(LIB_FILES) $(FF_LIB_FILES) $(CLOCK_LIB_FILES) $(CLOCK_FF_LIB_FILES)
 	$(call stage,5_3_eco_edit,$(ROUTE_LIBS) INPUT_DB=$(BUILD_DIR)/5_2_droute.odb ECO_DIR=$(BUILD_DIR)/eco SDC_FILE=$(ROUTE_SDC) \
 	  REPORT_DIR=$(BUILD_DIR)/reports $(OPENROAD) flow/eco.tcl)
