@@ -5,11 +5,11 @@
 # database that the round wrote, with every net ordinary (the Tcl script below). While
 # markers remain, the next round starts from that database and routes again every signal
 # and clock net that they name, the held side of each pair too. At most ECO_ROUNDS rounds
-# (5 unless set); the database of the last round is the output either way, and the
+# (1 unless set; the seventh full pass ran 5 without converging); the database of the last round is the output either way, and the
 # markers left are printed, so that the sign-off run's routing check reads them.
 set -eu
 dir=$(dirname "$ECO_NETS")
-rounds=${ECO_ROUNDS:-5}
+rounds=${ECO_ROUNDS:-1}
 # The check's script stands here, so that the ECO stage's signature, which reads this file,
 # covers it.
 check="$dir/eco_markers.tcl"

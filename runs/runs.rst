@@ -194,3 +194,11 @@ named in the first column.
      - not run
      - not run
      - 1,071 s in all (function half 284 s, flow half 1,070 s)
+   * - Seventh pass: ECO route in rounds, whole-database check after each (Seventh full pass)
+     - ECO route, round 5 of 5 running when recorded
+     - +36.5 (extracted, before the ECO)
+     - 0
+     - -8.1 (FF, before the ECO)
+     - 0
+     - 1,581, 1,104, 868, 805 router markers after rounds 1 to 4
+     - as in the sixth pass

@@ -85,9 +85,12 @@ Open (each with its figure in signoff/pending or in the run records):
   rerouted with a net that it held as a special wire (the deck markers
   were not matched to nets), and the scratch
   session's own check, which reported 0 markers, does not apply these
-  rules between them. A check of the whole database after the copy, with
-  the marker nets routed again, is the planned fix and is not yet in the
-  ECO stage.
+  rules between them. The seventh full pass checked the whole database
+  after each ECO round and rerouted the nets named: 1,581, 1,104, 868 and
+  805 markers after rounds 1 to 4, about 35 minutes a round, so rounds in
+  the scratch session do not converge (run record *Seventh full pass*). The
+  stage now runs one round and prints the whole-database count; a route of
+  the whole database with every net ordinary is not yet tried.
 - The instance count is far above the planned 50,000, at every accepted
   `SNOOP_ENTRIES`. The specification carries the measured size. The largest
   class of hold buffers sits on paths from the input ports, whose minimum
@@ -111,9 +114,6 @@ Open (each with its figure in signoff/pending or in the run records):
 - The hand-off SDCs reference each port budget to an inner register clock
   pin (`-reference_pin`), so they are read with this block's netlist, and
   the Liberty views list VDD and VSS as plain pins.
-- The ECO route's scratch session reached 0 markers in its first attempt
-  in the sixth pass, so its three-attempt loop has not yet been seen to
-  act.
 - The stage signatures include each input's path as `sha256sum` prints it,
   so a build folder is reused only under the same spelling of `BUILD_DIR`.
 - Six mutants survive the sign-off bench (mutants check passes: all 27 of
