@@ -19,8 +19,8 @@ source $::env(FLOW_DIR)/report.tcl
 set_dont_use $::env(DONT_USE_PLACE)
 set_dont_use *_ASAP7_75t_SL
 set block [ord::get_db_block]
-# No global route is needed: the edit times the extracted wires, and the scratch session
-# routes the changed nets. The ECO's own output has none, and a second round starts there.
+# No global route is needed here: the edit times the extracted wires, and the ECO route
+# (flow/eco_route.py) gives guides to the nets that it changed.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -444,13 +444,13 @@ dict for {name net} $reroute {
 puts "FIGURE eco nets_rerouted [dict size $reroute]"
 
 # PATCHED DESIGN
-# The nets listed here are routed in a scratch session by flow/eco_route.py, which holds
-# every other wire as it is; the patched database and its DEF are that session's input.
+# The nets listed here get new guides in flow/eco_route.py, which then routes the whole
+# patched database.
 file mkdir $::env(ECO_DIR)
 set channel [open $::env(ECO_DIR)/nets.txt w]
 puts $channel [join [lsort [dict keys $reroute]] \n]
 close $channel
-# The new, resized and moved cells, whose neighbourhood the scratch session clears.
+# The new, resized and moved cells, for the record.
 set channel [open $::env(ECO_DIR)/cells.txt w]
 puts $channel [join [lsort $placed_anew] \n]
 close $channel

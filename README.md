@@ -83,14 +83,17 @@ Open (each with its figure in signoff/pending or in the run records):
   on M2 to M5, end-of-line rules on M2 to M4) and 131 deck markers
   (M2.S.6, M3.S.6). Each router marker pairs a net that the ECO route
   rerouted with a net that it held as a special wire (the deck markers
-  were not matched to nets), and the scratch
-  session's own check, which reported 0 markers, does not apply these
-  rules between them. The seventh full pass checked the whole database
-  after each ECO round and rerouted the nets named: 1,581, 1,104, 868 and
-  805 markers after rounds 1 to 4, about 35 minutes a round, so rounds in
-  the scratch session do not converge (run record *Seventh full pass*). The
-  stage now runs one round and prints the whole-database count; a route of
-  the whole database with every net ordinary is not yet tried.
+  were not matched to nets), and the scratch session's own check, which
+  reported 0 markers, does not apply these rules between them. The
+  seventh full pass checked the whole database after each ECO round and
+  rerouted the nets named: 1,581, 1,104, 868 and 805 markers after rounds
+  1 to 4, so rounds in the scratch session do not converge (run record
+  *Seventh full pass*). The ECO route now routes the whole database from
+  guides, as the detailed-route stage does; on the flow's gcd test with a
+  quarter of the nets unrouted it ended with 0 router markers. Its run on
+  the full design is the next full pass. The comment on the ECO stage in
+  mk/route.mk still describes the scratch session; that file is an input
+  of every routing stage, so it changes with the next run that redoes them.
 - The instance count is far above the planned 50,000, at every accepted
   `SNOOP_ENTRIES`. The specification carries the measured size. The largest
   class of hold buffers sits on paths from the input ports, whose minimum
@@ -160,7 +163,7 @@ Each was seen to fail once on the bad input named here.
 | `make early` | `signoff run --early` on the stitched placement (constraints, exceptions and taps before routing; left out of CI, since the full sign-off run repeats these checks on the routed database) |
 | `make dplace` | The flow through detailed placement (stages synth, floorplan, pdn, scan, place, repair, dplace) |
 | `make cts`, `make layout` | Scan stitching and the clock trunks and trees; then global and detailed routing, the ECO, fill, the final database and GDS |
-| `make eco` | Tap balance, slew and hold repair on the extracted routed database; the changed nets and those next to changed cells are routed in a scratch session that holds every other wire, and copied back; the router then checks the whole database with every net ordinary, and up to four more rounds route again the nets that its markers name (part of `make layout` since the fourth full pass) |
+| `make eco` | Tap balance, slew and hold repair on the extracted routed database; a global route gives guides to the changed nets, every other net keeps the guides of the global-route stage, and the detailed router routes the whole database with every net ordinary (part of `make layout` since the fourth full pass) |
 | `make views` | The hand-off folder build/hdmr/views with the GDS, abstract LEF, Liberty at SS and FF, routed netlist, SPEF and an SDC for each mode (`func`, `shift`) that OpenSTA writes from the constraints read on the routed design. Each Liberty file is written with its corner alone and marks arcs through the SRAMs as estimates. The abstract blocks the L, not the notch. The LEF and Liberty also stay beside the final database |
 | `make signoff` | Builds to GDS at eight threads, runs `signoff run signoff/hdmr.toml` in full and then the own checks |
 | `make bench` | The testbench runs with Verilator, locally |
