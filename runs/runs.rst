@@ -202,3 +202,19 @@ named in the first column.
      - 0
      - 1,581, 1,104, 868, 805 router markers after rounds 1 to 4
      - as in the sixth pass
+   * - Eighth pass, first run: ECO route of the whole database from guides, full sign-off run (Eighth full pass)
+     - GDS, sign-off
+     - +16.9 (flow); +7.5 (sign-off)
+     - 0
+     - +6.1 (FF, both modes)
+     - 0
+     - 0 router markers in the route and the ECO route; sign-off 0 router and 0 judged deck markers, failed only on the two pending rows with nothing under them
+     - 22,876 with taps
+   * - Eighth pass, second run: clean clone of commit 77243bd, pending list empty (Eighth full pass)
+     - GDS, sign-off
+     - +16.9 (flow); +7.5 (sign-off)
+     - 0
+     - +6.1 (FF, both modes)
+     - 0
+     - 0 router markers in the route and the ECO route; sign-off 0 router and 0 judged deck markers, SIGNOFF PASS
+     - 22,876 with taps
