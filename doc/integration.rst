@@ -9,11 +9,11 @@ Three functional clocks are asynchronous to each other, and a fourth clock
 replaces all of them in scan shift. The ports, formats and reset behaviour
 are given in the interface specification.
 
-The block is not signed off (section Open at hand-off). The figures below
-come from the sixth full pass, built from commit 2b6340b: its run record
-*Sixth full pass*, its sign-off report, and the reports and views of its
-build. The pin coordinates of section Pins were read on the fourth full
-pass's layout (commit c0df5d3) and have not been read again since.
+The block is signed off (section Open at hand-off). The figures below come
+from the eighth full pass, whose sign-off run was made at commit 77243bd: its
+run record *Eighth full pass*, its sign-off report, and the reports and views
+of its build. The pin coordinates of section Pins were read from that pass's
+abstract.
 
 Outline
 =======
@@ -39,7 +39,7 @@ corners, in um from the south-west corner, are (0, 0), (237.6, 0),
 The outline was fixed at RTL freeze. The floorplan check fails on any other
 outline. The core keeps a margin of 2.16 um from every edge, including the
 notch edges. The notch has no rows, cells, wires or straps. The sign-off
-figure ``die_area_um2`` counts the bounding box (56,453.8 um2 in the sixth
+figure ``die_area_um2`` counts the bounding box (56,453.8 um2 in the eighth
 full pass), not the L.
 
 Pins
@@ -53,7 +53,7 @@ ports appear in name order, with buses starting from bit 0, from the south on
 vertical edges and from the west on horizontal ones. For example,
 ``lnk_rsp_data[0]`` is the westernmost pin of the north-facing notch edge,
 on M5, and ``lnk_rsp_data[1]`` is the next one, on M7. Positions are pin
-centres along the edge in um, taken from the final layout of the fourth full
+centres along the edge in um, taken from the abstract of the eighth full
 pass.
 
 .. list-table::
@@ -210,7 +210,7 @@ The port budgets count from the mean arrival of each domain's clock at its
 registers, not from the clock pin. The sign-off run takes, at every corner,
 the mean over register clock pins of the point midway between early and late
 arrival, leaving out SRAM pins. It then references each budget to the
-register whose arrival is nearest that mean. The sixth full pass gave these
+register whose arrival is nearest that mean. The eighth full pass gave these
 figures in ps:
 
 .. list-table::
@@ -225,37 +225,37 @@ figures in ps:
      - Farthest from the mean at SS
    * - ``clk_core``
      - func
-     - 249.8
-     - 195.2
-     - 165.8
+     - 250.0
+     - 195.3
+     - 165.9
      - 3,849
-     - 34.7 (limit 50)
+     - 34.5 (limit 50)
    * - ``clk_mem``
      - func
-     - 225.3
-     - 178.2
-     - 152.8
+     - 225.9
+     - 178.7
+     - 153.3
      - 643
      - 13.4 (limit 46.9)
    * - ``pclk``
      - func
-     - 87.4
-     - 66.3
-     - 54.8
+     - 87.2
+     - 66.0
+     - 54.3
      - 51
-     - 2.6 (limit 500)
+     - 1.7 (limit 500)
    * - ``scan_clk``
      - shift
-     - 309.3
+     - 309.2
      - 237.5
      - 198.0
      - 32
-     - 138.6 (limit 500)
+     - 138.1 (limit 500)
 
 Each clock pin in the Liberty views carries the block's tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The port arcs start at
 the clock pin and already include the tree, so a chip timed with the Liberty
-adds no clock latency of its own for the block. The sixth pass's views give,
+adds no clock latency of its own for the block. The eighth pass's views give,
 for the rising edge, in ps:
 
 .. list-table::
@@ -267,20 +267,20 @@ for the rising edge, in ps:
      - FF min
      - FF max
    * - ``clk_core``
-     - 229.8
+     - 230.1
      - 291.1
      - 151.5
      - 197.0
    * - ``clk_mem``
-     - 207.5
-     - 251.3
-     - 141.0
-     - 173.3
+     - 208.1
+     - 251.1
+     - 141.5
+     - 173.6
    * - ``pclk``
-     - 81.7
+     - 82.3
      - 92.6
-     - 50.1
-     - 58.6
+     - 50.4
+     - 57.5
 
 Port budgets
 ------------
@@ -454,8 +454,8 @@ Test mode and scan enable
 
 ``test_mode`` may change only while all three resets are asserted, in both
 directions. Both modes treat ``test_mode`` and ``scan_en`` as constants, so
-the Liberty gives them only a pin capacitance (4.46 fF and 3.66 fF at SS in
-the sixth pass) and no arcs. No run reports the delay from ``scan_en`` to
+the Liberty gives them only a pin capacitance (4.46 fF and 5.01 fF at SS in
+the eighth pass) and no arcs. No run reports the delay from ``scan_en`` to
 the scan flops and the regional gates.
 
 Scan chains
@@ -478,7 +478,7 @@ predecessor's state, so a chain of odd length delivers ``scan_in`` inverted
 at ``scan_out``. The stage writes each chain's domain, length, first flop and
 last flop to ``scan_chains.rpt`` in the build folder.
 
-.. list-table:: Chains of the sixth full pass
+.. list-table:: Chains of the eighth full pass
    :header-rows: 1
 
    * - Chains
@@ -499,7 +499,7 @@ last flop to ``scan_chains.rpt`` in the build folder.
      - inverted
 
 The chains hold 16,036 scan flops, and loading them takes 1,085 ``scan_clk``
-cycles. In the sixth pass, the scan check (``make check-scan``) shifted a
+cycles. In the eighth pass, the scan check (``make check-scan``) shifted a
 pattern through all 16 chains of the final netlist, then applied all three
 resets and completed one host-path read. The value of ``scan_out`` outside
 shift is not specified.
@@ -516,7 +516,7 @@ grid places M9 and M8 straps at a pitch of 21.6 um, with 1.6 um between
 Below these layers are M7 straps (0.544 um at 10.8 um), M6 and M5 straps
 (at 5.4 um) and M1 and M2 rails. A V8 array sits at every M8 and M9
 crossing. Positions are strap centres in um, for k = 0 to 10, taken from the
-layout of the sixth full pass.
+layout of the eighth full pass.
 
 .. list-table::
    :header-rows: 1
@@ -550,7 +550,7 @@ drop along the straps to the figures below.
 Power and IR drop
 -----------------
 
-The sign-off run of the sixth full pass measured the power on the workload
+The sign-off run of the eighth full pass measured the power on the workload
 bench run (13.4 us, mode func) at TT, 0.7 V, with parasitics extracted from
 the final layout.
 
@@ -560,22 +560,21 @@ the final layout.
    * - Part
      - Power (mW)
    * - Clock network
-     - 11.6
+     - 11.58
    * - Registers
-     - 20.9
+     - 20.90
    * - Combinational logic
-     - 12.6
+     - 12.57
    * - SRAMs
-     - 99.6
-   * - Total (207 mA at 0.7 V, 2.5 mW of it leakage)
-     - 144.7
+     - 99.61
+   * - Total (207 mA at 0.7 V, 2.47 mW of it leakage)
+     - 144.66
 
 Activity comes from a simulation without cell delays, so glitch power is not
 included. The SRAM figure is the sum of each macro's Liberty power at the
 workload's activity and a fixed power per macro from the sign-off
 configuration. The IR analysis loaded each macro with that sum. The
-per-macro figures below were read in the fourth full pass; the sixth
-pass's SRAM total is the same 99.6 mW:
+per-macro figures below were read in the eighth full pass:
 
 .. list-table::
    :header-rows: 1
@@ -590,9 +589,9 @@ pass's SRAM total is the same 99.6 mW:
    * - ``fakeregfile_128x64``
      - Landing
      - 8
-     - 5.49 to 5.55
+     - 5.49 to 5.54
      - 2.0
-     - 7.49 to 7.55
+     - 7.49 to 7.54
      - 10.7 to 10.8
    * - ``fakeram_256x64``
      - Bias bits
@@ -679,8 +678,7 @@ obstruction reaches into the notch.
        arrival), so they are read with this netlist. Nothing is sourced.
        The files in ``constraints/`` stay the source.
 
-The views are rebuilt from the commit named in section Open at hand-off
-with::
+The views are rebuilt from commit 77243bd (section Open at hand-off) with::
 
     make views NUM_THREADS=8 DROUTE_THREADS=12
 
@@ -689,32 +687,50 @@ A run repeats exactly only at the same thread counts.
 Open at hand-off
 ================
 
-The views and figures above come from the sixth full pass. It ran ``make
-signoff SIGNOFF_FLAGS=--record DROUTE_THREADS=12`` on a fresh clone, first
-at commit 9442489, where it stopped in the ECO route, and then at commit
-2b6340b in the same build folder, which kept the stages up to the detailed
-route by their content signatures. Its sign-off run ended SIGNOFF FAIL with
-25 checks passed. Each item below has a row in the pending list.
+The views and figures above come from the eighth full pass. One ``make
+signoff SIGNOFF_FLAGS=--record DROUTE_THREADS=12`` on a fresh clone of
+commit 77243bd built the block from RTL to GDS and views, and its sign-off
+run ended SIGNOFF PASS with nothing pending. An earlier run of the same
+pass, at commit cd0eb63, gave the same figures and failed only because the
+routing and drc rows were still on the pending list with nothing under
+them.
+
+The ECO edit of this pass changed 488 cells. The ECO route then worked on the
+whole database. A global route gave guides to the 973 nets that the edit
+changed, every other net kept the guides of the global-route stage, and the
+detailed router routed the whole database with every net ordinary. It
+reached 0 markers after four iterations, in 1,231 s.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Item
-     - Sixth full pass
+     - Eighth full pass
      - Limit
-   * - Router markers on the final database (corner spacing on M2 to M5,
-       end-of-line rules on M2 to M4)
-     - 309
+   * - Router markers on the final database
      - 0
-   * - Deck markers M2.S.6 and M3.S.6 (corner-to-corner spacing) in the
-       116 windows run
-     - 131
      - 0
+   * - Deck markers in the 116 windows run
+     - 0
+     - 0
+   * - Worst setup slack (functional mode, SS)
+     - +7.5 ps
+     - 0
+   * - Worst hold slack (FF, both modes)
+     - +6.1 ps
+     - 0
+   * - ``clk_core`` insertion and skew
+     - 305.6 ps and 53.1 ps
+     - 350 ps and 80 ps
+   * - Static IR drop, worst rail (``VSS``)
+     - 2.39% (16.7 mV)
+     - 3%
 
-Each router marker pairs a wire that the ECO route rerouted with one that
-it held. Setup and hold passed in both modes at every corner (+7.9 ps and
-+6.8 ps worst), and LVS, clock-pin slew, port skew and IR drop passed. The
-core clock meets 350 ps of insertion (305.6 ps) and 80 ps of skew
-(52.9 ps). The capture combination of ``test_mode`` and ``scan_en`` is not
-timed in any mode.
+Setup and hold passed in both modes at every corner, and LVS, clock-pin
+slew, port skew, power and IR drop passed. The own checks of ``make
+signoff`` (scan, X propagation, clocks and views) passed on the same build.
+The DRC deck ran on 116 of the die's 576 windows, so the other windows were
+not checked. Timing through the SRAMs, the power and the IR drop rest on
+typical-only SRAM views and are estimates. The capture combination of
+``test_mode`` and ``scan_en`` is not timed in any mode.

@@ -571,10 +571,11 @@ this budget are in the run record Core clock trunk.
 Known risks, as built
 ---------------------
 
-The three known risks, measured on the sixth full pass (commit 2b6340b,
-``make risk-paths`` at SS with the 5% derates on the routed database and
-its SPEF; that pass is not signed off). Slack is setup slack in ps, and each
-stage is one core cycle.
+The three known risks were measured on the eighth full pass, which is signed
+off at commit 77243bd, with ``make risk-paths`` at SS and the 5% derates on
+the routed database and its SPEF. Slack is setup slack in ps, and each stage
+is one core cycle. Paths that start or end at an SRAM rest on its
+typical-only views, so their slacks are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -583,25 +584,25 @@ stage is one core cycle.
    * - Path
      - Slack
    * - Merge stage 0: slot read address into the landing and host buffers
-     - +460.7
+     - +460.0
    * - Merge stage 1: buffer read into the buffers' output registers
-     - +520.9
+     - +522.5
    * - Merge stage 2: output registers into the 512 merge bits
-     - +564.1
+     - +555.8
    * - Merge stage 3: merge bits into the response and backlog registers
-     - +617.5
+     - +607.5
    * - Merge stage 4: response register to ``lnk_rsp_data``
-     - +373.7
+     - +374.1
    * - Registered select into the 512 merge bits
-     - +375.4
+     - +376.0
    * - Bias decision: tag compare in the tag SRAM's read cycle
      - +285.8
    * - Bias decision: page-bit select in the bias SRAM's read cycle
-     - +333.6
+     - +333.7
    * - Bias decision: flip match
      - +735.5
    * - Regional gate enables (host buffer to lookup), no exception
-     - +237.6 to +331.9
+     - +238.9 to +333.0
 
 A line read from a landing or host buffer thus takes five cycles from the
 read issue to ``lnk_rsp_data``. The bench probe

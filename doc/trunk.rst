@@ -23,8 +23,8 @@ budget are in the specification, section Clock trunks.
 Regions
 =======
 
-Figures are from the sixth full pass (commit 2b6340b) at SS with the 5%
-late derate, on the routed database with its extracted SPEF: insertion
+Figures are from the eighth full pass (commit 77243bd, signed off) at SS
+with the 5% late derate, on the routed database with its extracted SPEF: insertion
 (latest arrival after the clock port) and skew from ``make check-clocks``,
 and the worst setup slack of each gate's enable from ``make risk-paths``.
 Tap locations are in um from the die's south-west corner. Branch lengths
@@ -47,48 +47,48 @@ and M7 in brackets.
      - 977
      - 0
      - 169 (160)
-     - 288.7
-     - 31.1
-     - +331.9
+     - 288.6
+     - 31.2
+     - +333.0
    * - Trackers
      - (62.8, 120.1)
      - 5,991
      - 0
      - 136 (134)
-     - 273.3
+     - 273.6
      - 20.2
-     - +263.0
+     - +263.8
    * - Host buffer
      - (178.4, 68.1)
      - 1,034
      - 0
      - 212 (210)
-     - 298.9
-     - 23.4
-     - +237.6
+     - 299.1
+     - 23.3
+     - +238.9
    * - Landing-buffer read side
      - (133.6, 19.9)
      - 521
      - 0
      - 158 (156)
-     - 270.3
-     - 17.6
-     - +260.6
+     - 269.9
+     - 17.4
+     - +262.5
    * - Merge and response
      - (128.1, 76.6)
      - 3,842
      - 0
      - 159 (107)
      - 305.6
-     - 47.7
-     - +250.6
+     - 47.8
+     - +251.9
    * - Free core clock
      - (168.2, 109.7)
      - 692
      - 1
-     - 188 (185)
-     - 296.7
-     - 22.9
+     - 189 (186)
+     - 297.0
+     - 22.2
      - no gate
    * - clk_core
      -
@@ -96,15 +96,15 @@ and M7 in brackets.
      -
      -
      - 305.6
-     - 52.9
+     - 53.1
      -
    * - clk_mem
      - centre of the strip
      - 2,956
      -
      - 149 (148)
-     - 263.9
-     - 37.2
+     - 263.7
+     - 36.3
      -
    * - pclk
      - west edge
@@ -112,17 +112,19 @@ and M7 in brackets.
      -
      -
      - 97.2
-     - 5.2
+     - 4.5
      -
 
 Of the 13,039 core flops, 12,347 (94.7%) are behind a regional gate,
 against the specification's 90%. No exception covers any enable path.
 
 The limits are 350 ps of insertion and 80 ps of skew in each domain, and
-every domain meets both. The core clock's latest sink is on one merge leaf
-(``clknet_leaf_150_gclk_merge``, 305.6 ps), whose 20 registers spread over
-43 um with the BUFx8 driver at one end, about 7 ps after any other leaf. Its
-earliest sinks are landing registers (252.7 ps).
+every domain meets both. The core clock's latest sink is in the merge
+region (305.6 ps) and its earliest in the landing region (252.5 ps). In the
+sixth pass, with the same figures, the latest was one merge leaf
+(``clknet_leaf_150_gclk_merge``), whose 20 registers spread over 43 um with
+the BUFx8 driver at one end, about 7 ps after any other leaf. The leaves
+were not listed again in the eighth pass.
 
 How it got here
 ===============
@@ -139,4 +141,5 @@ global route from 398.6 to 371.0 ps. The sixth pass took the
 core skew from 84.7 to 52.9 ps and insertion to 305.6 ps: the ECO stage
 sets the delay buffers for the least skew instead of the nearest mean, and
 removed the merge and landing regions' buffers (run record *Sixth full
-pass*).
+pass*). The eighth pass, signed off, gave the same tree within 1 ps of
+skew (run record *Eighth full pass*).

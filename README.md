@@ -9,48 +9,44 @@ reads, and reads of pages that are changing bias, ask the host first. The
 block is one flat level in ASAP7 at 1.0 GHz with 18 SRAM macros, built by the
 project's own Yosys and OpenROAD scripts.
 
-<img src="runs/sixth_layout.png" width="320" alt="Routed layout">
+<img src="runs/eighth_layout.png" width="320" alt="Routed layout">
 
-The picture is the routed design of the run record *Sixth full pass*:
+The picture is the routed design of the run record *Eighth full pass*:
 lookup macros in the north-west quarter, host buffers and landing buffers
 along the south, and the empty notch in the north-east.
 
 ## Targets and results
 
-The design is **not signed off**. The RTL was frozen at commit 8f47029,
-with the outline (a 237.60 um box with its north-east quarter cut away,
-42,340.32 um2 of die, specification section Outline), and changed after
-freeze only for the review rows S5 and S7 (commit 027c6d5). In the sixth
-full pass, `make signoff` on a fresh clone built the design from RTL to
-GDS and views, ran `signoff run` in full and then the own checks (run
-record *Sixth full pass*). It stopped once in the ECO route's copy of a
-wire with a non-default rule, and was run again at the fix, commit
-2b6340b, which kept every stage up to the detailed route by its content
-signature. The sign-off run ended SIGNOFF FAIL with 25 checks passed: setup
-(+7.9 ps worst) and hold (+6.8 ps worst) pass in both modes at every
-corner, and LVS, clock-pin slew, port skew, IR drop and every constraint
-check pass. It failed on routing (309 router markers, each between a wire
-that the ECO route rerouted and one that it held) and DRC (131
-corner-to-corner spacing markers on M2 and M3, of the same kind, not yet
-matched to nets). Each miss is a row of
-signoff/pending. Every own check passed. The SRAM views are typical only,
-so paths through the SRAMs are estimates.
+The design is **signed off**, and this is **release 1.0**, resting on
+commit 77243bd. The RTL was frozen at commit 8f47029, with the outline (a
+237.60 um box with its north-east quarter cut away, 42,340.32 um2 of die,
+specification section Outline), and changed after freeze only for the
+review rows S5 and S7 (commit 027c6d5). In the eighth full pass, `make
+signoff` on a fresh clone of commit 77243bd built the design from RTL to
+GDS and views, ran `signoff run` in full, which ended SIGNOFF PASS, and
+then the own checks, which all passed (run record *Eighth full pass*).
+Setup (+7.5 ps worst) and hold (+6.1 ps worst) pass in both modes at every
+corner, and the sign-off routing and DRC checks found no marker. The
+signoff/pending list is empty. `signoff run --release` on the same build
+ended SIGNOFF PASS with 28 checks passed, the recorded figures among them.
+The SRAM views are typical only, so paths through the SRAMs, power and IR
+drop are estimates.
 
 | Target | Limit | Measured on the routed database | Run |
 |---|---|---|---|
 | Device-bias throughput | 1,000 lines per 1,000 cycles | 1,000 (9,212 lines in 9,216 cycles, rounded) | bench run workload |
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +17.2 ps (flow, extracted; sign-off command: +7.9 ps over all clocks, both modes) | Sixth full pass |
-| clk_mem setup at SS | WNS >= 0 | +31.2 ps (flow, extracted) | Sixth full pass |
-| Hold at SS and FF, both modes | >= 0 | +7.6 ps at FF in the functional mode, +6.8 ps at FF in shift mode, scan outputs included | Sixth full pass, sign-off command |
-| Insertion delay per domain | <= 350 ps | core 305.6 ps, memory 263.9 ps, `pclk` 97.2 ps | Sixth full pass, `make check-clocks` |
-| Skew per domain, across regions | <= 80 ps | core 52.9 ps, memory 37.2 ps, `pclk` 5.2 ps | Sixth full pass, `make check-clocks` |
-| Clock-pin slew at TT | <= 60 ps | 50.6 ps at worst, both modes | Sixth full pass, sign-off command |
-| Core flops behind a regional gate | >= 90% | 94.7% (12,347 of 13,039) | Sixth full pass, `make check-clocks` |
-| Regional gate enable setup at SS | >= 0, no exception | +237.6 ps (host buffer) to +331.9 ps (lookup), no exception on any enable path | Sixth full pass, `make risk-paths` |
-| SLVT share of cells | <= 32% | 1.2% (the clock tree's buffers, root muxes and gates) | Sixth full pass, `make check-clocks` |
-| Static IR drop per rail | <= 3% | 2.26% (VDD, 15.8 mV), 2.39% (VSS, 16.7 mV), sign-off command | Sixth full pass |
-| Starting utilization over the L | 53% | 52.6% at floorplan, 56.8% routed | Sixth full pass |
-| Instances | about 50,000 (planned) | 76,521 cells from synthesis at `SNOOP_ENTRIES` 16; 92,527 and 7,298 taps routed, after 7,774 hold buffers were inserted at the tree and global-route stages (9,056 in the fifth pass) | Sixth full pass |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +16.9 ps (flow, extracted; sign-off command: +7.5 ps over all clocks, both modes) | Eighth full pass |
+| clk_mem setup at SS | WNS >= 0 | +26.9 ps (flow, extracted) | Eighth full pass |
+| Hold at SS and FF, both modes | >= 0 | +6.1 ps at FF in both modes, scan outputs included | Eighth full pass, sign-off command |
+| Insertion delay per domain | <= 350 ps | core 305.6 ps, memory 263.7 ps, `pclk` 97.2 ps | Eighth full pass, `make check-clocks` |
+| Skew per domain, across regions | <= 80 ps | core 53.1 ps, memory 36.3 ps, `pclk` 4.5 ps | Eighth full pass, `make check-clocks` |
+| Clock-pin slew at TT | <= 60 ps | 50.6 ps at worst, both modes | Eighth full pass, sign-off command |
+| Core flops behind a regional gate | >= 90% | 94.7% (12,347 of 13,039) | Eighth full pass, `make check-clocks` |
+| Regional gate enable setup at SS | >= 0, no exception | +238.9 ps (host buffer) to +333.0 ps (lookup), no exception on any enable path | Eighth full pass, `make risk-paths` |
+| SLVT share of cells | <= 32% | 1.2% (the clock tree's buffers, root muxes and gates) | Eighth full pass, `make check-clocks` |
+| Static IR drop per rail | <= 3% | 2.26% (VDD, 15.8 mV), 2.39% (VSS, 16.7 mV), sign-off command | Eighth full pass |
+| Starting utilization over the L | 53% | 52.6% at floorplan, 56.8% routed | Eighth full pass |
+| Instances | about 50,000 (planned) | 76,521 cells from synthesis at `SNOOP_ENTRIES` 16; 92,527 and 7,298 taps routed, after 7,774 hold buffers were inserted at the tree and global-route stages (9,056 in the fifth pass) | Sixth and eighth full passes (the same netlist up to the detailed route) |
 
 ## What is closed and what is open
 
@@ -76,24 +72,20 @@ Closed:
   clock-pin slew, setup and hold in both modes at every corner (scan
   outputs included), LVS, the GDS against the database, IR drop, and
   budgets for every port in both modes (sixth full pass).
+- Routing and DRC. The ECO route routes the whole database from guides,
+  with every net ordinary, and the sign-off run found 0 router markers and
+  0 judged deck markers (eighth full pass). The scratch-session route of
+  the earlier passes left 309 sign-off router markers in the sixth pass,
+  and 805 to 1,581 markers of the router's own check after each round in
+  the seventh (run records *Sixth full pass* and *Seventh full pass*).
+- SIGNOFF PASS from one `make signoff` on a fresh clone of commit 77243bd,
+  with every own check passing (eighth full pass).
 
-Open (each with its figure in signoff/pending or in the run records):
+Open (each with its figure in the run records):
 
-- Routing and DRC of the sixth pass: 309 router markers (corner spacing
-  on M2 to M5, end-of-line rules on M2 to M4) and 131 deck markers
-  (M2.S.6, M3.S.6). Each router marker pairs a net that the ECO route
-  rerouted with a net that it held as a special wire (the deck markers
-  were not matched to nets), and the scratch session's own check, which
-  reported 0 markers, does not apply these rules between them. The
-  seventh full pass checked the whole database after each ECO round and
-  rerouted the nets named: 1,581, 1,104, 868 and 805 markers after rounds
-  1 to 4, so rounds in the scratch session do not converge (run record
-  *Seventh full pass*). The ECO route now routes the whole database from
-  guides, as the detailed-route stage does; on the flow's gcd test with a
-  quarter of the nets unrouted it ended with 0 router markers. Its run on
-  the full design is the next full pass. The comment on the ECO stage in
-  mk/route.mk still describes the scratch session; that file is an input
-  of every routing stage, so it changes with the next run that redoes them.
+- The comment on the ECO stage in mk/route.mk still describes the
+  scratch-session route. That file is an input of every routing stage's
+  signature, so the comment changes with the next run that redoes them.
 - The instance count is far above the planned 50,000, at every accepted
   `SNOOP_ENTRIES`. The specification carries the measured size. The largest
   class of hold buffers sits on paths from the input ports, whose minimum
@@ -112,8 +104,6 @@ Open (each with its figure in signoff/pending or in the run records):
   (`clknet_leaf_150_gclk_merge`, 20 registers over 43 um, driver at one
   end) is the latest core sink; the stage does not yet treat a late leaf
   or branch inside a region.
-- Release 1.0 is not declared, and `signoff run --release` has not been
-  run, because no build is signed off.
 - The hand-off SDCs reference each port budget to an inner register clock
   pin (`-reference_pin`), so they are read with this block's netlist, and
   the Liberty views list VDD and VSS as plain pins.
@@ -177,7 +167,7 @@ platform of OpenROAD-flow-scripts where it is installed
 (`$FLOW_HOME/platforms/asap7`). On the 15 cores of the CI machine the flow
 runs at eight threads beside the function checks at seven jobs. The routed
 figures also come from runs at eight (`NUM_THREADS=8`), with detailed
-routing at twelve in the third and fourth full passes (`DROUTE_THREADS=12`,
+routing at twelve from the third full pass on (`DROUTE_THREADS=12`,
 about 33 GB). A run repeats exactly only at the same count, so CI places as a
 full run does on the same inputs.
 `build/` holds every generated file and is not committed.
