@@ -99,7 +99,10 @@ Open (each with its figure in the run records):
   half in 284 s beside the flow half in 1,070 s, of which placement took
   678 s. The early sign-off run (1,279 s of the 3,004 s run of commit
   b292c7d) is left out of CI since commit 7ea7632, as the full sign-off run
-  repeats its checks. CI's time on the CI machine itself was not measured.
+  repeats its checks. A clean-clone `.ci/run` of commit d69cf8b on the
+  eighth pass's machine passed in 633 s (function half 209 s beside the
+  flow half 632 s). CI's time on the CI machine
+  itself was not measured.
 - The ECO stage's core balance works on whole regions. One merge leaf
   (`clknet_leaf_150_gclk_merge`, 20 registers over 43 um, driver at one
   end) is the latest core sink; the stage does not yet treat a late leaf
