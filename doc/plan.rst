@@ -521,9 +521,10 @@ for it in the decision cycle.
 Gate enables
 ------------
 
-A regional gate sits at a trunk tap and sees the clock 180 to 250 ps earlier
-than its region's flops (gate plus region tree). An enable launched by a
-region flop must reach the gate's latch before the next gate edge.
+A regional gate sits at the end of its branch and sees the clock 180 to
+250 ps earlier than its region's flops (gate plus region tree). An enable
+launched by a region flop must reach the gate's latch before the next gate
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -556,17 +557,18 @@ Clock insertion and skew
 Insertion is at most 350 ps at SS with the 5% late derate, so the budget is
 333 ps before the derate:
 
-- 120 ps for the trunk, from the root mux to the farthest tap,
+- 120 ps for the root and the branch to the farthest gate,
 - 40 ps for a regional gate,
-- 170 ps for a region's spur and tree.
+- 170 ps for a region's tree.
 
 Skew is at most 80 ps in each domain, across regions too. OCV on the
 unshared part of the tree takes about 25 ps, which leaves 20 ps for balancing
 the taps and 35 ps within a region's own tree. The landing read region spans
-the whole strip, 237.6 um long, so its gate sits at the centre of the strip
-and its tree reaches about 119 um each way. The memory domain has no gates
-and uses the same 333 ps as trunk and tree. The built tree's figures against
-this budget are in the run record Core clock trunk.
+the whole strip, 237.6 um long. Its gate sits at the centre of its registers
+and SRAM clock pins, and its tree spans the strip from there without a spur
+(section Clock trunks). The memory domain has no gates and uses the same
+333 ps as trunk and tree. The built tree's figures against this budget are
+in the run record Core clock trunk.
 
 Known risks, as built
 ---------------------
@@ -919,9 +921,23 @@ sets the count again on the extracted wires. Each SRAM clock
 pin gets a buffer of its own beside the macro, fed from the net one level
 above the leaves of its region, so that the SRAMs see the clock at the depth
 of the registers without a leaf's wire. The tree's buffers are SLVT, which
-take about a fifth less delay than LVT. The landing read region has no
-pre-placed spur along the strip. Its gate sits at the centre of the strip and
-the tree builder spans it.
+take about a fifth less delay than LVT.
+
+The landing read region was planned with a pre-placed spur along the strip
+below its gate. It was built without one. Its gate stands at the centre of
+its 521 registers and SRAM clock pins, at (133.6, 19.9) um, and the tree
+builder grows its tree along the strip as in every other region, with
+buffers at most 70 um apart. The spur was left out when the trunks replaced
+the tree builder's own tree of the first full pass, and the run record Core
+clock trunk lists it as not built. No run record shows a trial of it. The
+later passes did not need it. On the eighth full pass (commit 77243bd) the
+landing region has the least insertion of the core regions, 269.9 ps, with
+17.4 ps of skew and no delay buffer (Clock trunk plan, section Regions). The
+faults that the passes found in the landing tree were fixed in the clock
+tree stage. A tree net of the region had reached 203 ps of slew on the
+second full pass, so every tree net over 60 ps of estimated slew is now
+split, and each SRAM clock buffer is sized to bring its macro nearest its
+region's mean arrival.
 
 The memory clock has the same root and one branch, from its pin on the west
 edge to its tree at the centre of its registers and SRAMs along the strip.
@@ -937,6 +953,92 @@ Power grid and IR drop, whose M9 straps are the supply pins. Over the notch
 there are no straps, so the M9 straps of the east half end at y = 118.8.
 M1 and M2 rails connect through M5 and M6 straps, and M5 straps cross every
 macro's M4 supply pins.
+
+Constraints
+===========
+
+Timing exceptions
+-----------------
+
+Every exception keeps a bound of one period with ``set_max_delay`` and drops
+the hold check of the same paths with ``set_false_path -hold``. The sign-off
+timing audit counts, at SS in each mode, the endpoints that each exception
+line covers, so an endpoint under a bound and its hold exception counts
+twice. On the eighth full pass (commit 77243bd) the sign-off run counted
+10,722 excepted endpoints of 68,686 timed ones. These are 5,361 endpoints,
+each under one bound and one hold exception.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 12 42
+
+   * - Mode
+     - Paths
+     - Endpoints
+     - Endpoint pins
+   * - shift
+     - From the functional inputs (``lnk_*``, ``mem_*``, ``apb_*``)
+     - 4,541
+     - D of scan flops, whose SE ``scan_en`` holds at 1
+   * - shift
+     - To the functional outputs
+     - 637
+     - Output ports, launched by 634 scan flops
+   * - shift
+     - From ``rst_core_n``, ``rst_mem_n`` and ``presetn``
+     - 6
+     - SETN of the first two flops of each reset synchronizer
+   * - functional
+     - From ``rst_core_n``, ``rst_mem_n`` and ``presetn``
+     - 6
+     - The same six SETN pins
+   * - functional
+     - ``clk_core`` to ``clk_mem``
+     - 56
+     - D
+   * - functional
+     - ``clk_mem`` to ``clk_core``
+     - 25
+     - D
+   * - functional
+     - ``pclk`` to ``clk_core``
+     - 31
+     - D
+   * - functional
+     - ``clk_core`` to ``pclk``
+     - 26
+     - D
+   * - functional
+     - ``clk_mem`` to ``pclk``
+     - 1
+     - D
+   * - functional
+     - From ``scan_in``
+     - 16
+     - SI of the first flop of each chain
+   * - functional
+     - To ``scan_out``
+     - 16
+     - Output ports
+   * - Total
+     -
+     - 5,361
+     -
+
+Shift mode holds 5,184 of them, 4,541 from the inputs, 637 to the outputs
+and 6 from the resets. The functional mode holds 177, of which 139 are on
+the crossings, 6 come from the resets and 32 are at the scan ports. No
+endpoint is counted twice within a mode. Across the two modes 48 pins are
+counted twice, the six synchronizer SETN pins, 41 ``mem_req_data``
+registers of ``memq`` and the ``apb_pslverr`` register, so 5,313 distinct
+pins are under an exception.
+
+Every endpoint of the shift-mode exceptions was read with OpenSTA on the
+eighth full pass's final database and its SS parasitics. Every path from a
+functional input ends on the D pin of a scan flop whose SE is at 1 in shift
+mode, and none ends on an SRAM pin or on a flop that ``scan_en`` leaves
+alone. Every path to a functional output starts at a scan flop. The other
+60 of the 697 functional outputs are tied low and have no timed path.
 
 Rules settled in the second review
 ==================================

@@ -6,18 +6,20 @@ The core clock enters on the west edge of the south-west quarter. Its root
 mux (SLVT AO21x2) and a BUFx24 root buffer sit at the pin. The root buffer
 drives six BUFx24 branch drivers beside it, and each branch runs on its own
 net with a double-spacing rule, on M6 and M7, to one tap: a regional gate
-(SLVT ICGx5) at the centre of its region, or the tree of the free core
-clock. The router keeps every clock net above the leaves on M6 and M7. The
-tree builder builds each region's tree below its tap from SLVT buffers, at
-most 70 um apart. Regions that arrive more than one buffer step (24 ps)
-before the latest get BUFx4 delay buffers ahead of their branch driver on
-placement estimates at the tree stage. On the extracted wires, the ECO stage
-sets each region's count again to the one that gives the least core skew
-(latest less earliest sink), and upsizes clock leaves that are over 62 ps
-of slew at SS or splits those whose wire is too long. Each SRAM clock pin has a buffer of its own beside the macro,
-sized to bring it nearest its region's mean arrival. The memory clock has
-the same root and one branch, and ``pclk`` a small tree at the west edge.
-Every root mux selects ``scan_clk`` in shift mode. The reasons and the
+(SLVT ICGx5) at the centre of its registers and SRAM clock pins, or the tree
+of the free core clock. The router keeps every clock net above the leaves on
+M6 and M7. The tree builder builds each region's tree below its tap from
+SLVT buffers, at most 70 um apart. The landing region has no pre-placed spur
+along the strip, and its tree spans the strip from its gate. Regions that
+arrive more than one buffer step (24 ps) before the latest get BUFx4 delay
+buffers ahead of their branch driver on placement estimates at the tree
+stage. On the extracted wires, the ECO stage sets each region's count again
+to the one that gives the least core skew (latest less earliest sink), and
+upsizes clock leaves that are over 62 ps of slew at SS or splits those whose
+wire is too long. Each SRAM clock pin has a buffer of its own beside the
+macro, sized to bring it nearest its region's mean arrival. The memory clock
+has the same root and one branch, and ``pclk`` a small tree at the west
+edge. Every root mux selects ``scan_clk`` in shift mode. The reasons and the
 budget are in the specification, section Clock trunks.
 
 Regions

@@ -74,6 +74,30 @@ switch $::env(VIEW_KIND) {
     set channel [open $partial]
     set text [read $channel]
     close $channel
+
+    # SUPPLY PINS
+    # write_timing_model lists the supply ports as plain input pins. Each becomes a pg_pin
+    # on a voltage_map of its own, power at the library's nominal voltage and ground at 0.
+    if {![regexp {\n([ \t]*)nom_voltage\s*:\s*([0-9.]+)\s*;} $text nominal indent voltage]} {
+      error "no nom_voltage in $partial"
+    }
+    set maps {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      switch [$bterm getSigType] {
+        POWER { lassign [list primary_power $voltage] type level }
+        GROUND { lassign [list primary_ground 0] type level }
+        default continue
+      }
+      set name [$bterm getName]
+      set group "\n(\[ \t\]*)pin\\(\"$name\"\\) \\{\[^\{\}\]*\\}"
+      set pg "\n\\1pg_pin(\"$name\") {\n\\1  voltage_name : \"$name\";\n\\1  pg_type : $type;\n\\1}"
+      if {[regsub $group $text $pg text] != 1} { error "supply $name is not a plain pin of $partial" }
+      lappend maps [list $type "\n${indent}voltage_map ($name, $level);"]
+    }
+    if {![llength $maps]} { error "the design has no supply ports" }
+    set maps [join [lmap map [lsort -decreasing -index 0 $maps] {lindex $map 1}] {}]
+    set text [string map [list $nominal $nominal$maps] $text]
+
     set channel [open $partial w]
     puts $channel "/* Arcs through the SRAM macros rest on typical-only SRAM models and are estimates. */"
     puts -nonewline $channel $text

@@ -7,7 +7,11 @@ FF_LIB_FILES    = $(foreach group,$(subst _SS_,_FF_,$(LIB_GROUPS)),$(LIB_DIR)/as
 ROUTE_SDC      ?= constraints/func.sdc
 SHIFT_SDC      ?= constraints/shift.sdc
 ROUTE_COMMON    = flow/config.mk flow/init.tcl flow/report.tcl mk/route.mk
-DROUTE_THREADS ?= 8
+# The release's routed database comes from 12 routing threads, and a route repeats exactly
+# only at the same count. At 12 the detailed route and the ECO route each peaked at about
+# 34 GB on the eighth full pass, so a second route beside either on a 47 GB machine runs
+# out of memory.
+DROUTE_THREADS ?= 12
 GDS_FILES       = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 KLAYOUT_TECH    = $(BUILD_DIR)/klayout.lyt
 
@@ -57,11 +61,12 @@ $(BUILD_DIR)/5_2_droute.odb: $(BUILD_DIR)/sig/droute.sig | $(LIB_FILES) $(FF_LIB
 	$(call stage,5_2_droute,$(ROUTE_LIBS) INPUT_DB=$(BUILD_DIR)/5_1_groute.odb OUTPUT_DB=$@ SDC_FILE=$(ROUTE_SDC) REPORT_DIR=$(BUILD_DIR)/reports \
 	  openroad -threads $(DROUTE_THREADS) -no_splash -exit flow/droute.tcl)
 
-# The ECO repairs slew and hold on the extracted routed database (flow/eco.tcl), routes the
-# nets that it changed, and those next to changed cells, in a scratch session that holds
-# every other wire (flow/eco_route.py), and times the result (flow/eco_check.tcl). On the
-# fourth full pass's database it routed without a marker, and the final database is now
-# made from its output.
+# The ECO repairs slew and hold on the extracted routed database (flow/eco.tcl) and routes
+# the whole patched database again (flow/eco_route.sh). A global route gives guides to the
+# nets that the edit changed, every other net keeps the global-route stage's guides, and
+# the detailed router routes every net as an ordinary one. A net left without wires fails
+# the stage, since the router gives no marker for a net that has no guides. The check
+# then times the result (flow/eco_check.tcl).
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/sig/eco.sig | $(LIB_FILES) $(FF_LIB_FILES) $(CLOCK_LIB_FILES) $(CLOCK_FF_LIB_FILES)
 	$(call stage,5_3_eco_edit,$(ROUTE_LIBS) INPUT_DB=$(BUILD_DIR)/5_2_droute.odb ECO_DIR=$(BUILD_DIR)/eco SDC_FILE=$(ROUTE_SDC) \
 	  REPORT_DIR=$(BUILD_DIR)/reports $(OPENROAD) flow/eco.tcl)

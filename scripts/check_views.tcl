@@ -71,6 +71,55 @@ foreach corner {ss ff} {
   result $ok note_$corner [expr {$ok ? "SRAM arcs marked as estimates" : "no note on the SRAM arcs at the top"}]
 }
 
+# SUPPLY PINS
+# VDD and VSS are pg_pin groups of the right type, each on a voltage_map of the library,
+# VDD at its nominal voltage, and neither is a plain pin.
+set supply_types {VDD primary_power VSS primary_ground}
+foreach corner {ss ff} {
+  if {![dict exists $present lib_$corner]} continue
+  set channel [open [dict get $present lib_$corner]]
+  set text [read $channel]
+  close $channel
+  set nominal {}
+  regexp {\n\s*nom_voltage\s*:\s*([-0-9.eE+]+)\s*;} $text -> nominal
+  set faults {}
+  set found {}
+  dict for {name type} $supply_types {
+    if {[regexp "\\n\\s*pin\\s*\\(\\s*\"?$name\"?\\s*\\)" $text]} { lappend faults "$name is a plain pin" }
+    set groups [regexp -all -inline "\\n\\s*pg_pin\\s*\\(\\s*\"?$name\"?\\s*\\)\\s*\\{(\[^\{\}\]*)\\}" $text]
+    if {[llength $groups] != 2} {
+      lappend faults "[expr {[llength $groups] / 2}] pg_pin groups of $name"
+      continue
+    }
+    set pg_type none
+    set voltage_name {}
+    regexp {pg_type\s*:\s*"?(\w+)"?\s*;} [lindex $groups 1] -> pg_type
+    regexp {voltage_name\s*:\s*"?(\w+)"?\s*;} [lindex $groups 1] -> voltage_name
+    if {$pg_type ne $type} { lappend faults "$name has pg_type $pg_type, not $type" }
+    if {$voltage_name eq ""} {
+      lappend faults "$name has no voltage_name"
+      continue
+    }
+    set maps [regexp -all -inline "\\n\\s*voltage_map\\s*\\(\\s*\"?$voltage_name\"?\\s*,\\s*(\[-0-9.eE+\]+)\\s*\\)" $text]
+    if {[llength $maps] != 2} {
+      lappend faults "[expr {[llength $maps] / 2}] voltage_map entries for $voltage_name"
+      continue
+    }
+    set level [lindex $maps 1]
+    set wanted [expr {$type eq "primary_power" ? $nominal : 0}]
+    if {$wanted eq ""} {
+      lappend faults "no nom_voltage for $voltage_name"
+      continue
+    }
+    if {$level != $wanted} {
+      lappend faults "$voltage_name at $level V, not $wanted V"
+      continue
+    }
+    lappend found "$name $pg_type at $level V"
+  }
+  result [expr {![llength $faults]}] pg_$corner [join [expr {[llength $faults] ? $faults : $found}] {, }]
+}
+
 # LIBRARIES
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -119,8 +168,8 @@ foreach mode {func shift} {
 }
 
 # TIMING MODELS
-# write_timing_model lists the supplies as plain input pins with no capacitance, so
-# they are allowed beside the ports.
+# The reader keeps the supplies as power and ground ports apart from the signal pins,
+# which must equal the netlist's ports.
 set supplies {VDD VSS}
 foreach corner {ss ff} {
   if {![dict exists $present lib_$corner]} continue
@@ -137,9 +186,15 @@ foreach corner {ss ff} {
   }
   set extra [lsort [difference [dict keys $pins] $ports]]
   set lacking [difference [dict keys $ports] $pins]
+  set power {}
+  foreach name $supplies {
+    set port [$cell find_liberty_port $name]
+    if {$port ne "NULL" && [$port is_pwr_gnd]} { lappend power $name }
+  }
   set arcs [llength [$cell timing_arc_sets]]
-  result [expr {$extra eq $supplies && ![llength $lacking] && $arcs > 0}] lib_$corner \
-    "cell $design, [dict size $pins] pins ([llength $lacking] ports lacking, other pins: [join $extra {, }]), $arcs arc sets"
+  result [expr {![llength $extra] && ![llength $lacking] && $power eq $supplies && $arcs > 0}] lib_$corner \
+    [format "cell %s, %d pins (%d ports lacking, other pins: %s), supply ports %s, %d arc sets" $design [dict size $pins] \
+       [llength $lacking] [expr {[llength $extra] ? [join $extra {, }] : "none"}] [expr {[llength $power] ? [join $power {, }] : "none"}] $arcs]
 }
 
 # ABSTRACT
