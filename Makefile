@@ -128,3 +128,6 @@ ci-flow: stitch
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/sig $(BUILD_DIR)/*.odb $(BUILD_DIR)/1_synth.v
+
+# RELEASE 1.1
+include mk/eco1/eco1.mk

@@ -775,12 +775,14 @@ Throughput
 ==========
 
 Device-path reads sustain one line per core cycle. The only loss is one cycle
-without acceptance for each tag write (an install, or a commit's
-invalidation), that is one cycle per 4,096 lines of a sequential stream. This
-holds while the memory round trip plus the number of slots held by host-path
-reads in their memory phase stays below 100 core cycles (100 ns). The memory
-round trip is counted from the ``mem_req`` transfer to the ``mem_rsp_valid``
-of that slot at the ports.
+without acceptance for each cycle in which the lookup macros do other work
+than a request's lookup: an install, and the set read and the invalidation
+write of a flip commit. A sequential stream thus loses one cycle per 4,096
+lines, and each ``FLIP_COMMIT`` costs two cycles. This holds while the memory
+round trip plus the number of slots held by host-path reads in their memory
+phase stays below 100 core cycles (100 ns). The memory round trip is counted
+from the ``mem_req`` transfer to the ``mem_rsp_valid`` of that slot at the
+ports.
 
 The workload run measures this. It sends sequential device-bias reads at full
 rate, from a warm cache, with ``lnk_rsp_ready`` held at 1 and a fixed memory
@@ -788,6 +790,16 @@ latency below the bound, across at least two entry boundaries. It counts the
 lines returned over a steady-state window of at least 8,192 core cycles and
 prints ``FIGURE device_lines_per_kcycle N``, with N the lines per 1,000 core
 cycles rounded to the nearest integer. N must be 1,000.
+
+The accept sequence measures the loss itself, ahead of the flips run
+(``+test=flips +accept``). It sends sequential device-bias reads at full rate
+with ``lnk_rsp_ready`` held at 1 across four entry boundaries, and a
+``FLIP_START`` and ``FLIP_COMMIT`` of a page in the stream between two of
+them. It counts the cycles in which ``lnk_req_valid`` is high and
+``lnk_req_ready`` low after admission has opened, and requires one for each
+install, none for the ``FLIP_START`` and two for the ``FLIP_COMMIT``. It
+prints ``FIGURE accept_lost_per_port_cycle N``, the lost cycles divided by the
+macro cycles of the installs and the commit, and N must be 1.00.
 
 Host-path reads are limited by the snoop entries. Their rate is at most
 ``SNOOP_ENTRIES`` divided by the time an entry is held, which is about the

@@ -149,6 +149,43 @@ refill is marked outstanding from the miss until every lookup that read the
 tags before its install has left L2 (section Rules settled in the second
 review). A stale refill still counts as outstanding.
 
+Admission must count each request once, in a shadow of its stage or in the
+free count of the skid queue. The table follows a request accepted in cycle
+n. The skid queue writes the decision at the end of L2, and its free count
+(``skid_free``) is registered from the count that already holds that write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Cycle
+     - Request
+     - Counted by ``link_in``
+   * - n
+     - Accepted (``lnk_req_valid`` and ``lnk_req_ready``)
+     - ``ready_q``
+   * - n+1
+     - L0
+     - ``req_valid_q``
+   * - n+2
+     - L1
+     - ``l1_valid_q``
+   * - n+3
+     - L2, written into the skid queue at the end of the cycle
+     - ``l2_valid_q``
+   * - n+4
+     - In the skid queue
+     - ``skid_free``
+
+``ready_q`` for cycle t+1 is set in cycle t when ``skid_free`` is at least
+the sum of ``req_valid_q``, ``l1_valid_q``, ``l2_valid_q`` and ``ready_q``
+plus one, the last place being for a request accepted in cycle t+1. An entry
+dispatched in cycle t is left out of ``skid_free`` until cycle t+2, which
+errs on the safe side. Release 1.0 also counted a fourth shadow,
+``push_valid_q``, set in cycle n+4, so it counted each request twice in that
+cycle and lost a second accept cycle after each tag write. Release 1.1 drops
+that term by a functional ECO (section Release 1.1 ECO).
+
 Memory path
 -----------
 

@@ -12,8 +12,15 @@ CI_FUNCTION_JOBS ?= 7
 CI_FLOW_THREADS  ?= 8
 CI_LOG_DIR       ?= build/ci
 
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff-ci
+# The release 1.1 configuration's lock, design and bench checks run on the patched copy,
+# and the probe on the sources and on the copy, with the accept run among the copy's runs.
+ci-function: eco1-src
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff-ci || status=1; \
+	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(NUM_THREADS) --out build/signoff-ci-eco1 || status=1; \
+	$(MAKE) --no-print-directory -f mk/bench.mk bench-probe-both BENCH_JOBS=$(NUM_THREADS) BENCH_DIR=build/tb-ci \
+	  BENCH_COPY=$(ECO1_SRC) || status=1; \
+	exit $$status
 
 # Libraries are unpacked before the halves start. Each half writes its own log, which is
 # printed whole when that half ends. Both run to the end, and CI fails if either fails.

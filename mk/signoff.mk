@@ -1,7 +1,8 @@
 # FULL SIGN-OFF
-# The design is built to GDS, the sign-off command runs in full, and then the project's
-# own checks run. Every check runs even after a failure, and the target fails if any did.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+# Release 1.0 is built to GDS, and the release 1.1 ECO on its final database. The sign-off
+# command runs in full on each, and then the project's own checks run on each. Every check
+# runs even after a failure, and the target fails if any did. The two sign-off runs take
+# turns, because both renew runs/signoff.csv under SIGNOFF_FLAGS=--record.
 SIGNOFF_OUT  ?= $(dir $(BUILD_DIR))signoff-full
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -10,10 +11,12 @@ OWN_CHECKS   ?= check-scan check-xprop check-clocks check-views
 .PHONY: signoff own-checks
 
 signoff: NUM_THREADS = 8
-signoff: layout views
+signoff: layout views eco1 eco1-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k eco1-own-checks || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
