@@ -486,9 +486,10 @@ in their memory phase. This gives RT + H <= 101 core cycles, which the
 interface specification states as 100.
 
 The workload run measured 9,212 responses in a window of 9,216 core cycles
-that crosses two entry boundaries, and printed
-``FIGURE device_lines_per_kcycle 1000`` after rounding. The lines missing
-from the window are admission bubbles, one per cache install.
+that crosses two entry boundaries on release 1.0, and 9,214 on release 1.1.
+Both print ``FIGURE device_lines_per_kcycle 1000`` after rounding. The lines
+missing from the window are admission bubbles, two per cache install on
+release 1.0 and one on release 1.1 (section Release 1.1 ECO).
 
 Queue and FIFO depths
 ---------------------
@@ -1076,6 +1077,64 @@ functional input ends on the D pin of a scan flop whose SE is at 1 in shift
 mode, and none ends on an SRAM pin or on a flop that ``scan_en`` leaves
 alone. Every path to a functional output starts at a scan flop. The other
 60 of the 697 functional outputs are tied low and have no timed path.
+
+Release 1.1 ECO
+===============
+
+Release 1.0 counted each admitted request twice in the cycle after its L2
+(section Lookup pipeline), which cost a second accept cycle per install. The
+interface specification allows one cycle per macro cycle taken from the
+lookup (section Throughput). Release 1.1 removes ``push_valid_q`` from the
+admission count by a functional ECO on the signed-off release 1.0 database.
+The RTL and the scripts of release 1.0 stay as they are, so that the
+release 1.0 database is still built.
+
+- ``eco/link_in_accept.patch`` drops the term and its register, and
+  ``eco/accept_test.patch`` adds the accept sequence to the testbench. Make
+  applies both to a copy of ``rtl/`` and ``tb/``, and synthesizes the copy
+  with the flow's synthesis script.
+- The ECO reads the fan-in cone of ``u_link_in.lnk_req_ready_reg`` from the
+  new netlist, back to register outputs and ports, and copies it into the
+  release 1.0 final database. Registers keep their names, so each leaf is
+  found there by name, and an inverter of a leaf that the database already
+  has is taken with its buffered net instead of a copy.
+- The register that the new netlist lacks (``u_link_in.push_valid_q_reg``)
+  is removed, and its scan chain is closed from its scan input to the next
+  flop. Every gate that is then dead is swept.
+- Only the new cells are placed, with every other cell locked. The nets whose
+  pins changed lose their wires, and the global and detailed routers route
+  them on the routed database. The clock nets keep their wires, so the clock
+  tree is as built for release 1.0 but for the removed sink.
+- The finish stage of release 1.0 fills, extracts and times the result.
+
+The bounds below are set from the two cones. The new netlist's cone has 25
+cells and 12 leaves, and the release 1.0 netlist's cone has 24 cells, so the
+two cones hold 49 cells and the register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Figure
+     - Bound
+     - Reason
+   * - Accept cycles lost per macro cycle
+     - 1
+     - Interface specification, section Throughput
+   * - Cells added
+     - 25
+     - The new cone, less the inverters taken from the database
+   * - Cells removed
+     - 25
+     - The release 1.0 cone and its register, less the gates that other
+       logic also reads
+   * - Cells resized, cells moved
+     - 0
+     - Every unchanged cell is locked
+   * - Nets rerouted
+     - 150
+     - Three for each cell of both cones: the nets on their pins, and the
+       neighbours that the router moves to clear its markers
 
 Rules settled in the second review
 ==================================

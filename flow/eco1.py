@@ -240,7 +240,9 @@ for cell_name in list(cone):
     cone.remove(cell_name)
     say(f"inverter {cell_name} of {describe(leaf)} taken from the database")
 
-for bit in sorted(leaf_net):
+read_bits = {bit for cell_name in cone for pin, bits in new_cells[cell_name]["connections"].items()
+             if new_cells[cell_name]["port_directions"][pin] == "input" for bit in bits}
+for bit in sorted(leaf_net.keys() & read_bits):
     say(f"leaf {describe(bit)}: net {leaf_net[bit].getName()}"
         f" ({distance(leaf_net[bit]) / block.getDbUnitsPerMicron():.1f} um from the register)")
 
