@@ -12,7 +12,8 @@ VIEW_SUPPLY_CASE_DIR ?= $(BUILD_DIR)/cases/views_plain_supply
 
 .PHONY: views check-views check-views-case
 
-views: $(HANDOFF)
+# Release 1.1's views come from the ECO's database, in a folder of their own (mk/eco1/eco1.mk).
+views: $(HANDOFF) eco1-views
 
 $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
 

@@ -15,9 +15,8 @@ keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["u_link_in.push_valid_q_reg", "_071075_", "_083746_", "_084883_", "_084884_",
           "_084885_", "_084886_", "_084887_", "_084888_", "_084889_",
           "_084890_", "_084891_", "_084892_", "_084893_", "_084894_",
-          "_084895_", "_084897_", "_084925_", "_111116_", "_111122_",
-          "_111123_", "_111124_"]
-reason = "the register u_link_in.push_valid_q_reg, whose count the patch drops, and the 21 gates of the release 1.0 admission cone of u_link_in.lnk_req_ready_reg that no other logic reads, all removed by the ECO"
+          "_084895_", "_084897_"]
+reason = "the register u_link_in.push_valid_q_reg, whose count the patch drops, and the 16 gates of the release 1.0 admission cone of u_link_in.lnk_req_ready_reg that no other logic reads, all removed by the ECO"
 
 # GOALS
 # Bounds of the specification, section Release 1.1 ECO.
