@@ -678,14 +678,36 @@ obstruction reaches into the notch.
        arrival), so they are read with this netlist. Nothing is sourced.
        The files in ``constraints/`` stay the source.
 
-The views are rebuilt from commit 77243bd (section Open at hand-off) with::
+The Liberty views give ``VDD`` and ``VSS`` as ``pg_pin`` groups
+(``primary_power`` at the corner's nominal voltage and ``primary_ground``),
+with a ``voltage_map`` for each, and no supply as a signal pin.
 
-    make views NUM_THREADS=8 DROUTE_THREADS=12
+Release 1.1 is handed off from ``build/eco1/views/``, which holds the same
+files written from the ECO's database (section Open at hand-off). Its ports,
+pins, abstract and outline are those of release 1.0. The views of both
+releases are rebuilt from commit 44cd053 with::
 
-A run repeats exactly only at the same thread counts.
+    make views NUM_THREADS=8
+
+The detailed route runs at its default of 12 threads. A run repeats exactly
+only at the same thread counts.
 
 Open at hand-off
 ================
+
+Release 1.1 differs from release 1.0 in one register's next-state logic.
+Its ports, pins, pin order, outline, clock tree and the place of every
+release 1.0 cell are unchanged, as the sign-off frozen check of its
+configuration found. The ECO added 16 cells around
+``u_link_in.lnk_req_ready_reg``, removed ``u_link_in.push_valid_q_reg`` and
+16 gates, and rerouted 76 nets. Its scan chain that held the removed
+register is one flop shorter. One ``make signoff SIGNOFF_FLAGS=--record``
+on a fresh clone of commit 44cd053 built both releases, and both sign-off
+runs ended SIGNOFF PASS with the own checks passing (run record *Release 1.1
+ECO*). Release 1.1 gave +7.8 ps of setup and +6.1 ps of hold at sign-off,
+core insertion and skew of 305.9 and 52.6 ps, and the IR drop and power of
+release 1.0 within 0.01%. The release 1.0 figures below were repeated by the
+same run.
 
 The views and figures above come from the eighth full pass. One ``make
 signoff SIGNOFF_FLAGS=--record DROUTE_THREADS=12`` on a fresh clone of

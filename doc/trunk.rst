@@ -145,3 +145,15 @@ sets the delay buffers for the least skew instead of the nearest mean, and
 removed the merge and landing regions' buffers (run record *Sixth full
 pass*). The eighth pass, signed off, gave the same tree within 1 ps of
 skew (run record *Eighth full pass*).
+
+Release 1.1
+===========
+
+The release 1.1 ECO left the clock tree as built. It kept the wires of every
+clock net, and the sign-off frozen check of the release 1.1 configuration
+found the tree's cells, places and sinks unchanged but for the one removed
+sink, ``u_link_in.push_valid_q_reg`` (run record *Release 1.1 ECO*). On the
+re-extracted database ``make check-clocks`` read core insertion and skew of
+305.9 and 52.6 ps, memory 263.5 and 36.3 ps and ``pclk`` 96.8 and 4.5 ps,
+against 305.6 and 53.1, 263.7 and 36.3, and 97.2 and 4.5 ps on release 1.0
+in the same run.

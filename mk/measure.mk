@@ -43,3 +43,14 @@ risk-paths: | $(LIB_FILES)
 	@$(MAKE) --no-print-directory $(CLOCK_LIB_FILES)
 	RISK_DB=$(RISK_DB) RISK_SPEF=$(RISK_SPEF) RISK_GROUPS=$(RISK_GROUPS) LIB_FILES="$(LIB_FILES) $(CLOCK_LIB_FILES)" \
 	  $(OPENROAD) scripts/risk_paths.tcl
+
+# RELEASE 1.1 ECO PICTURE
+# The cells that the ECO added, highlighted in a 12 um window around the changed register.
+ECO1_PICTURE ?= $(dir $(BUILD_DIR))eco1/pictures/eco_region.png
+
+.PHONY: eco1-picture
+
+eco1-picture: | $(LIB_FILES)
+	@mkdir -p $(dir $(ECO1_PICTURE))
+	INPUT_DB=$(dir $(BUILD_DIR))eco1/6_final.odb ECO_REGISTER=u_link_in.lnk_req_ready_reg IMAGE_FILE=$(ECO1_PICTURE) \
+	  $(OPENROAD) flow/eco1_picture.tcl

@@ -218,3 +218,11 @@ named in the first column.
      - 0
      - 0 router markers in the route and the ECO route; sign-off 0 router and 0 judged deck markers, SIGNOFF PASS
      - 22,876 with taps
+   * - Release 1.1: clean clone of commit 44cd053, release 1.0 and its functional ECO (Release 1.1 ECO)
+     - GDS of both releases, sign-off of both
+     - +17.3 (flow); +7.8 (sign-off)
+     - 0
+     - +6.1 (FF, both modes)
+     - 0
+     - 0 router markers in the ECO route; sign-off 0 router and 0 judged deck markers, SIGNOFF PASS for both configurations
+     - 22,876 with taps (0.4 um2 below release 1.0)

@@ -17,36 +17,50 @@ along the south, and the empty notch in the north-east.
 
 ## Targets and results
 
-The design is **signed off**, and this is **release 1.0**, resting on
-commit 77243bd. The RTL was frozen at commit 8f47029, with the outline (a
-237.60 um box with its north-east quarter cut away, 42,340.32 um2 of die,
+The design is **signed off** in two releases. **Release 1.0** rests on
+commit 77243bd (run record *Eighth full pass*). **Release 1.1** rests on
+commit 44cd053. It is release 1.0 with one functional ECO on the routed
+database, which drops a term from the admission count, so that the link
+input loses one accept cycle per install as the interface specification's
+Throughput section allows, where release 1.0 lost two (run record *Release
+1.1 ECO*). The RTL was frozen at commit 8f47029, with the outline (a 237.60
+um box with its north-east quarter cut away, 42,340.32 um2 of die,
 specification section Outline), and changed after freeze only for the
-review rows S5 and S7 (commit 027c6d5). In the eighth full pass, `make
-signoff` on a fresh clone of commit 77243bd built the design from RTL to
-GDS and views, ran `signoff run` in full, which ended SIGNOFF PASS, and
-then the own checks, which all passed (run record *Eighth full pass*).
-Setup (+7.5 ps worst) and hold (+6.1 ps worst) pass in both modes at every
-corner, and the sign-off routing and DRC checks found no marker. The
-signoff/pending list is empty. `signoff run --release` on the same build
-ended SIGNOFF PASS with 28 checks passed, the recorded figures among them.
-The SRAM views are typical only, so paths through the SRAMs, power and IR
-drop are estimates.
+review rows S5 and S7 (commit 027c6d5). Release 1.1's change is a patch in
+eco/ that make applies to a copy, so rtl/ still builds release 1.0.
 
-| Target | Limit | Measured on the routed database | Run |
-|---|---|---|---|
-| Device-bias throughput | 1,000 lines per 1,000 cycles | 1,000 (9,212 lines in 9,216 cycles, rounded) | bench run workload |
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +16.9 ps (flow, extracted; sign-off command: +7.5 ps over all clocks, both modes) | Eighth full pass |
-| clk_mem setup at SS | WNS >= 0 | +26.9 ps (flow, extracted) | Eighth full pass |
-| Hold at SS and FF, both modes | >= 0 | +6.1 ps at FF in both modes, scan outputs included | Eighth full pass, sign-off command |
-| Insertion delay per domain | <= 350 ps | core 305.6 ps, memory 263.7 ps, `pclk` 97.2 ps | Eighth full pass, `make check-clocks` |
-| Skew per domain, across regions | <= 80 ps | core 53.1 ps, memory 36.3 ps, `pclk` 4.5 ps | Eighth full pass, `make check-clocks` |
-| Clock-pin slew at TT | <= 60 ps | 50.6 ps at worst, both modes | Eighth full pass, sign-off command |
-| Core flops behind a regional gate | >= 90% | 94.7% (12,347 of 13,039) | Eighth full pass, `make check-clocks` |
-| Regional gate enable setup at SS | >= 0, no exception | +238.9 ps (host buffer) to +333.0 ps (lookup), no exception on any enable path | Eighth full pass, `make risk-paths` |
-| SLVT share of cells | <= 32% | 1.2% (the clock tree's buffers, root muxes and gates) | Eighth full pass, `make check-clocks` |
-| Static IR drop per rail | <= 3% | 2.26% (VDD, 15.8 mV), 2.39% (VSS, 16.7 mV), sign-off command | Eighth full pass |
-| Starting utilization over the L | 53% | 52.6% at floorplan, 56.8% routed | Eighth full pass |
-| Instances | about 50,000 (planned) | 76,521 cells from synthesis at `SNOOP_ENTRIES` 16; 92,527 and 7,298 taps routed, after 7,774 hold buffers were inserted at the tree and global-route stages (9,056 in the fifth pass) | Sixth and eighth full passes (the same netlist up to the detailed route) |
+In the release 1.1 run, `make signoff SIGNOFF_FLAGS=--record` on a fresh
+clone of commit 44cd053 built release 1.0 from RTL to GDS and views, then
+the ECO on its final database and the release 1.1 views, and ran `signoff
+run` in full on both configurations. Both ended SIGNOFF PASS (`hdmr` with 27
+checks passed, `hdmr_eco1` with 28), the own checks of both releases passed,
+and make exited 0 after 3 h 18 min (run record *Release 1.1 ECO*). Its
+release 1.0 database has the figures of the eighth pass. `signoff run
+--release` on the release 1.1 configuration of that build ended SIGNOFF PASS
+with 29 checks passed, the recorded figures among them. Setup and hold pass
+in both modes at every corner in both releases, and the sign-off routing and
+DRC checks found no marker. The signoff/pending list is empty. The SRAM
+views are typical only, so paths through the SRAMs, power and IR drop are
+estimates.
+
+| Target | Limit | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Device-bias throughput | 1,000 lines per 1,000 cycles | 1,000 (9,212 lines in 9,216 cycles, rounded) | 1,000 (9,214 lines in 9,216 cycles) | bench run workload |
+| Accept cycles lost per macro cycle of installs and commits | 1 | 1.67 (two per install) | 1.00 | accept sequence (`+test=flips +accept`) |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +16.9 ps (flow, extracted; sign-off command: +7.5 ps over all clocks, both modes) | +17.3 ps (flow, extracted; sign-off command: +7.8 ps over all clocks, both modes) | Eighth full pass; Release 1.1 ECO |
+| clk_mem setup at SS | WNS >= 0 | +26.9 ps (flow, extracted) | +26.9 ps (flow, extracted) | as above |
+| Hold at SS and FF, both modes | >= 0 | +6.1 ps at FF in both modes, scan outputs included | +6.1 ps at FF in both modes, scan outputs included | sign-off command |
+| Insertion delay per domain | <= 350 ps | core 305.6 ps, memory 263.7 ps, `pclk` 97.2 ps | core 305.9 ps, memory 263.5 ps, `pclk` 96.8 ps | `make check-clocks` |
+| Skew per domain, across regions | <= 80 ps | core 53.1 ps, memory 36.3 ps, `pclk` 4.5 ps | core 52.6 ps, memory 36.3 ps, `pclk` 4.5 ps | `make check-clocks` |
+| Clock-pin slew at TT | <= 60 ps | 50.6 ps at worst, both modes | 50.6 ps at worst, both modes | sign-off command |
+| Core flops behind a regional gate | >= 90% | 94.7% (12,347 of 13,039) | 94.7% (12,347 of 13,038) | `make check-clocks` |
+| Regional gate enable setup at SS | >= 0, no exception | +238.9 ps (host buffer) to +333.0 ps (lookup), no exception on any enable path | +238.5 ps (host buffer) to +325.6 ps (lookup), no exception on any enable path | Eighth full pass; Release 1.1 ECO, `make risk-paths` |
+| SLVT share of cells | <= 32% | 1.2% (the clock tree's buffers, root muxes and gates) | 1.2% | `make check-clocks` |
+| Static IR drop per rail | <= 3% | 2.26% (VDD, 15.8 mV), 2.39% (VSS, 16.7 mV) | 2.26% (VDD, 15.8 mV), 2.39% (VSS, 16.7 mV) | sign-off command |
+| Power on the workload at SS | none | 144.66 mW | 144.66 mW | sign-off command |
+| ECO size | specification section Release 1.1 ECO | | 16 cells added (at most 25), 17 removed (at most 25), none resized or moved, 76 nets rerouted (at most 150) | sign-off command, frozen |
+| Starting utilization over the L | 53% | 52.6% at floorplan, 56.8% routed | 56.8% routed | Eighth full pass |
+| Instances | about 50,000 (planned) | 76,521 cells from synthesis at `SNOOP_ENTRIES` 16; 92,527 and 7,298 taps routed, after 7,774 hold buffers were inserted at the tree and global-route stages (9,056 in the fifth pass) | 92,526 and 7,298 taps routed (the ECO takes one cone from the 76,734 cells of the patched copy's synthesis) | Sixth and eighth full passes (the same netlist up to the detailed route) |
 
 ## What is closed and what is open
 
@@ -80,12 +94,21 @@ Closed:
   the seventh (run records *Sixth full pass* and *Seventh full pass*).
 - SIGNOFF PASS from one `make signoff` on a fresh clone of commit 77243bd,
   with every own check passing (eighth full pass).
+- Release 1.1 (run record *Release 1.1 ECO*). The accept sequence fails on
+  the release 1.0 RTL and passes on the patched copy. The ECO stage
+  (`make eco1`, flow/eco1.py) copies the changed register's cone from the
+  resynthesized netlist into the release 1.0 final database, removes the
+  dropped register and closes its scan chain, sweeps the dead gates, and
+  places and routes only what changed. Its own sign-off configuration
+  (signoff/hdmr_eco1.toml) holds the frozen items and the bounds of the
+  specification's section Release 1.1 ECO.
+- Review fixes of release 1.0: detailed routing at the release's 12
+  threads by default, the excepted endpoints attributed in the
+  specification's constraints section, the Liberty supplies as `pg_pin`
+  groups, the probe in CI, and the landing trunk described as built.
 
 Open (each with its figure in the run records):
 
-- The comment on the ECO stage in mk/route.mk still describes the
-  scratch-session route. That file is an input of every routing stage's
-  signature, so the comment changes with the next run that redoes them.
 - The instance count is far above the planned 50,000, at every accepted
   `SNOOP_ENTRIES`. The specification carries the measured size. The largest
   class of hold buffers sits on paths from the input ports, whose minimum
@@ -93,7 +116,6 @@ Open (each with its figure in the run records):
   the sixth pass's netlist, `scripts/hold_classes.py`). Stitching by clock
   region removed the class of scan inputs across regions (999 buffers in
   the fifth pass, none in the sixth).
-- The planned pre-placed spur along the landing strip was not built.
 - CI's aim is 20 minutes. A clean-clone `.ci/run` of commit 6189e1e
   (`CI=true`, empty HOME, idle machine) passed in 1,071 s: the function
   half in 284 s beside the flow half in 1,070 s, of which placement took
@@ -101,38 +123,54 @@ Open (each with its figure in the run records):
   b292c7d) is left out of CI since commit 7ea7632, as the full sign-off run
   repeats its checks. A clean-clone `.ci/run` of commit d69cf8b on the
   eighth pass's machine passed in 633 s (function half 209 s beside the
-  flow half 632 s). CI's time on the CI machine
-  itself was not measured.
+  flow half 632 s). With the release 1.1 checks and the probe, a
+  clean-clone `.ci/run` of commit 44cd053 (`CI=true`, an empty HOME) passed
+  in 706 s, the function half in 496 s beside the flow half in 706 s, while
+  the release 1.1 sign-off run's placement shared the machine. CI's time
+  on the CI machine itself was not measured.
 - The ECO stage's core balance works on whole regions. One merge leaf
   (`clknet_leaf_150_gclk_merge`, 20 registers over 43 um, driver at one
   end) is the latest core sink; the stage does not yet treat a late leaf
   or branch inside a region.
 - The hand-off SDCs reference each port budget to an inner register clock
-  pin (`-reference_pin`), so they are read with this block's netlist, and
-  the Liberty views list VDD and VSS as plain pins.
+  pin (`-reference_pin`), so they are read with this block's netlist.
+- A `FLIP_COMMIT` costs two accept cycles at full rate, one for its set read
+  and one for its invalidation write, because the tag macros are
+  single-ported. The interface specification's Throughput section said one
+  until the accept sequence measured two on both releases, and now states
+  two.
+- The accept sequence counts installs from the refill returns at the memory
+  port and assumes each is written within 64 cycles of its return (15 on
+  release 1.1). A design that made extra refills would be allowed one more
+  lost cycle for each, and only this stream checks that there is one
+  prefetch per entry.
+- The ECO's detailed route visits the whole die in each of its first
+  iterations, so it took 1,413 s at 12 threads for a few dozen
+  nets, and it moves some neighbouring wires (76 nets rerouted for
+  34 whose pins changed).
 - The stage signatures include each input's path as `sha256sum` prints it,
   so a build folder is reused only under the same spelling of `BUILD_DIR`.
-- Six mutants survive the sign-off bench (mutants check passes: all 27 of
-  30, control 17 of 20, on the RTL after the reset change). None of them
-  changes what the ports show under the interface specification, so none
-  can be caught there, and each stays listed:
-  - `u_link_in.push_valid_q` stuck at 0 (rtl/link_in.v): the skid count
-    already holds that write, so the term counts it twice and only costs
-    accept cycles. The RTL loses two accept cycles per tag install where the
-    interface specification's throughput section allows one; the workload
-    figure still rounds to 1,000 lines per 1,000 cycles (9,212 responses in
-    the window, 9,214 without the term). This gap between the RTL and the
-    specification is open.
+- Six mutants survive the release 1.0 sign-off bench (mutants check
+  passes: all 27 of 30, control 17 of 20, on the RTL after the reset
+  change), and five the release 1.1 bench (all 28 of 30, control 17 of 20,
+  on the patched copy). None of them changes what the ports show under the
+  interface specification, so none can be caught there, and each stays
+  listed:
+  - Release 1.0 only: `u_link_in.push_valid_q` stuck at 0
+    (rtl/link_in.v). The skid count already holds that write, so the term
+    counted it twice and only cost accept cycles. Release 1.1 drops the
+    term, and the accept sequence now sees the extra cycles.
   - The write clock of one landing macro inverted (rtl/ram_landing.v): the
     same word is written half a memory cycle earlier, and a slot is read only
     after its completion has crossed the FIFO, so only timing shows it.
   - Bit 19 of the command launch constant (rtl/regs.v): the core reads only
     the low bits of that command's data.
   - The tracker's and the lookup's `active` terms (rtl/tracker.v,
-    rtl/lookup.v) and the reset value of the command fields (rtl/regs.v):
-    they change only clock gating or values that are always rewritten before
-    use. `make -f mk/bench.mk bench-probe` catches the tracker's term
-    stuck at 1 through its gated clock, which the sign-off bench cannot see.
+    rtl/lookup.v) and the command request condition of the command fields
+    (rtl/regs.v): they change only clock gating or values that are always
+    rewritten before use. `make -f mk/bench.mk bench-probe` catches the
+    tracker's term stuck at 1 through its gated clock, which the sign-off
+    bench cannot see.
 
 ## Own checks
 
@@ -144,21 +182,23 @@ Each was seen to fail once on the bad input named here.
 | `make check-scan` | Icarus shift of a pattern through all 16 chains of the final netlist (`SCAN_NETLIST`), then all three resets in functional mode and one host-path read, whose tag, status and data must match what was sent | tests/cases/scan_break_link.sh; tests/cases/scan_core_reset_only.sh (core reset alone after the shift) |
 | `make check-xprop` | Four-state Icarus run of the RTL: no valid, ready, status or APB output unknown after each reset | tests/cases/xprop_head_valid.sh; tests/cases/xprop_rsp_status.sh |
 | `make check-clocks` | Insertion and skew per domain and region, gated share, SLVT share and utilization over the L, at SS with the 5% late derate (`MEASURE_DB`) | tests/cases/free_fifo.tcl (`make check-clocks-case`) |
-| `make check-views` | Every hand-off view in build/hdmr/views read back: the netlist links, each SDC reads on it without an unmatched object, Liberty and LEF pins equal the ports, and no obstruction of the abstract reaches into the notch | tests/cases/views_port_name.sh (`make check-views-case`); tests/cases/views_full_box_lef.sh |
+| `make check-views` | Every hand-off view in build/hdmr/views (`VIEW_DIR`, build/eco1/views for release 1.1) read back: the netlist links, each SDC reads on it without an unmatched object, Liberty and LEF pins equal the ports, VDD and VSS are `pg_pin` groups of their types and voltages, and no obstruction of the abstract reaches into the notch | tests/cases/views_port_name.sh and tests/cases/views_plain_supply.sh (`make check-views-case`); tests/cases/views_full_box_lef.sh |
+| `make -f mk/bench.mk bench-probe-both` | The bench runs with tb/hdmr_probe.sv bound in, on rtl/ and on the patched copy (`BENCH_COPY`): no regional gated clock ticks once the ports are quiet, a buffered line reaches `lnk_rsp` four cycles after its read, and the skid queue never overflows | tests/cases/skid_overflow.sh (admission that ignores the free count; 9 of 12 runs fail) |
 | `make risk-paths` | Worst setup slack of each merge path stage, of the bias decision and of each regional gate enable, at SS on a routed database with its SPEF (`RISK_DB`, `RISK_SPEF`), and no exception on any enable path | tests/cases/risk_head_rtl_name.tcl (`RISK_GROUPS`) |
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `make ci-function` (`signoff run` of lock, design, bench, coverage and mutants) beside `make ci-flow`. Each half writes its own log in build/ci, which is printed when it ends, and CI fails if either fails |
+| `make ci` | The test command: `make ci-function` (`signoff run` of lock, design, bench, coverage and mutants; the release 1.1 configuration's lock, design and bench on the patched copy; and the probe on both) beside `make ci-flow`. Each half writes its own log in build/ci, which is printed when it ends, and CI fails if either fails |
 | `make ci-flow` | Synthesis through scan stitching, then the floorplan and scan chain check on the stitched placement |
 | `make early` | `signoff run --early` on the stitched placement (constraints, exceptions and taps before routing; left out of CI, since the full sign-off run repeats these checks on the routed database) |
 | `make dplace` | The flow through detailed placement (stages synth, floorplan, pdn, scan, place, repair, dplace) |
 | `make cts`, `make layout` | Scan stitching and the clock trunks and trees; then global and detailed routing, the ECO, fill, the final database and GDS |
 | `make eco` | Tap balance, slew and hold repair on the extracted routed database; a global route gives guides to the changed nets, every other net keeps the guides of the global-route stage, and the detailed router routes the whole database with every net ordinary (part of `make layout` since the fourth full pass) |
-| `make views` | The hand-off folder build/hdmr/views with the GDS, abstract LEF, Liberty at SS and FF, routed netlist, SPEF and an SDC for each mode (`func`, `shift`) that OpenSTA writes from the constraints read on the routed design. Each Liberty file is written with its corner alone and marks arcs through the SRAMs as estimates. The abstract blocks the L, not the notch. The LEF and Liberty also stay beside the final database |
-| `make signoff` | Builds to GDS at eight threads, runs `signoff run signoff/hdmr.toml` in full and then the own checks |
+| `make eco1` | Release 1.1: the patches of eco/ applied to a copy in build/eco1/src, its synthesis, the ECO on the release 1.0 final database (flow/eco1.py), the finish stage and the GDS, all in build/eco1 |
+| `make views` | The hand-off folder build/hdmr/views, and build/eco1/views from the release 1.1 database with the GDS, abstract LEF, Liberty at SS and FF, routed netlist, SPEF and an SDC for each mode (`func`, `shift`) that OpenSTA writes from the constraints read on the routed design. Each Liberty file is written with its corner alone and marks arcs through the SRAMs as estimates. The abstract blocks the L, not the notch. The LEF and Liberty also stay beside the final database |
+| `make signoff` | Builds release 1.0 to GDS and views (eight threads, detailed routing at twelve), then the release 1.1 ECO and its views, runs `signoff run` in full on signoff/hdmr.toml and then on signoff/hdmr_eco1.toml, and then the own checks on each release. It needs about 34 GB of memory, at the detailed route and the ECO routes |
 | `make bench` | The testbench runs with Verilator, locally |
 | `make model` | The two Murphi models (needs `rumur` from apt; outside CI) |
 
@@ -170,9 +210,12 @@ platform of OpenROAD-flow-scripts where it is installed
 (`$FLOW_HOME/platforms/asap7`). On the 15 cores of the CI machine the flow
 runs at eight threads beside the function checks at seven jobs. The routed
 figures also come from runs at eight (`NUM_THREADS=8`), with detailed
-routing at twelve from the third full pass on (`DROUTE_THREADS=12`,
-about 33 GB). A run repeats exactly only at the same count, so CI places as a
-full run does on the same inputs.
+routing at twelve from the third full pass on. Twelve is the default of
+`DROUTE_THREADS` since release 1.1, so `make signoff` routes as the
+releases were routed, and the router peaks at about 34 GB there. A run
+repeats exactly only at the same count, so CI places as a full run does on
+the same inputs. `patch` (Debian's package, which `.ci/run` installs when
+it is missing) applies the release 1.1 patches.
 `build/` holds every generated file and is not committed.
 
 ## Layout of the repository
@@ -182,11 +225,12 @@ full run does on the same inputs.
 | rtl/ | Verilog, one module per file; top `hdmr` |
 | models/ | Behavioural models of the four SRAM macros |
 | tb/ | Testbench and transaction reference model |
+| eco/ | Release 1.1: the RTL patch, the accept test patch and the patched copy's design description |
 | model/ | Murphi protocol models |
 | constraints/ | `func.sdc` and `func_scan.sdc` (functional mode) and `shift.sdc` |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | scripts/ | The own checks: floorplan, scan shift, reset, clock figures |
 | tests/cases/ | Bad inputs on which the own checks fail |
-| signoff/ | Sign-off configuration, locked limits and the pending list |
+| signoff/ | Sign-off configurations of both releases and their shared part, locked limits and the pending list |
 | runs/ | Run records, pictures and the table of runs |
 | doc/ | Specification, interface, design review and clock trunk plan |
