@@ -126,8 +126,9 @@ Open (each with its figure in the run records):
   flow half 632 s). With the release 1.1 checks and the probe, a
   clean-clone `.ci/run` of commit 44cd053 (`CI=true`, an empty HOME) passed
   in 706 s, the function half in 496 s beside the flow half in 706 s, while
-  the release 1.1 sign-off run's placement shared the machine. CI's time
-  on the CI machine itself was not measured.
+  the release 1.1 sign-off run's placement shared the machine, and one of
+  commit 5a47f17 on the idle machine passed in 578 s (function half 425 s).
+  CI's time on the CI machine itself was not measured.
 - The ECO stage's core balance works on whole regions. One merge leaf
   (`clknet_leaf_150_gclk_merge`, 20 registers over 43 um, driver at one
   end) is the latest core sink; the stage does not yet treat a late leaf
