@@ -9,6 +9,7 @@ HANDOFF         = $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .lef _ss.lib _ff.lib .v
 VIEW_CHECK_LOG ?= $(LOG)/check_views.log
 VIEW_CASE_DIR  ?= $(BUILD_DIR)/cases/views_port_name
 VIEW_SUPPLY_CASE_DIR ?= $(BUILD_DIR)/cases/views_plain_supply
+VIEW_CORNER_CASE_DIR ?= $(BUILD_DIR)/cases/views_slow_fast
 
 .PHONY: views check-views check-views-case
 
@@ -63,8 +64,9 @@ check-views: | $(LIB_FILES) $(CLOCK_LIB_FILES)
 	if [ $$status -ne 0 ] || ! grep -q '^check-views: PASS' $(VIEW_CHECK_LOG); then \
 	  grep -q '^check-views: FAIL' $(VIEW_CHECK_LOG) || { tail -n 20 $(VIEW_CHECK_LOG); echo "check-views: FAIL"; }; exit 1; fi
 
-# The cases copy VIEW_DIR with one port of the functional SDC misspelt, or with the
-# supplies as plain Liberty pins, and pass only when the check then fails on that view.
+# The cases copy VIEW_DIR with one port of the functional SDC misspelt, with the supplies
+# as plain Liberty pins, or with the slow model as the fast one, and pass only when the
+# check then fails on that view.
 check-views-case:
 	sh tests/cases/views_port_name.sh $(VIEW_DIR) $(VIEW_CASE_DIR)
 	@if $(MAKE) --no-print-directory check-views VIEW_DIR=$(VIEW_CASE_DIR) VIEW_CHECK_LOG=$(VIEW_CASE_DIR)/check.log; then \
@@ -80,3 +82,9 @@ check-views-case:
 	if grep -q '^FAIL pg_ss' $(VIEW_SUPPLY_CASE_DIR)/check.log && grep -q '^FAIL pg_ff' $(VIEW_SUPPLY_CASE_DIR)/check.log; then \
 	  echo "case views_plain_supply: failed as it must"; \
 	else echo "case views_plain_supply: the check did not fail on the supply pins"; exit 1; fi
+	sh tests/cases/views_slow_fast.sh $(VIEW_DIR) $(VIEW_CORNER_CASE_DIR)
+	@if $(MAKE) --no-print-directory check-views VIEW_DIR=$(VIEW_CORNER_CASE_DIR) VIEW_CHECK_LOG=$(VIEW_CORNER_CASE_DIR)/check.log; then \
+	  echo "case views_slow_fast: the check passed"; exit 1; fi; \
+	if grep -q '^FAIL corners' $(VIEW_CORNER_CASE_DIR)/check.log; then \
+	  echo "case views_slow_fast: failed as it must"; \
+	else echo "case views_slow_fast: the check did not fail on the corners"; exit 1; fi

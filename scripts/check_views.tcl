@@ -120,6 +120,48 @@ foreach corner {ss ff} {
   result [expr {![llength $faults]}] pg_$corner [join [expr {[llength $faults] ? $faults : $found}] {, }]
 }
 
+# CORNERS
+# Each timing model is written in a session with its corner alone. Written with both
+# corners loaded, the fast model takes the slow clock-to-output delays, which hides hold
+# misses at the chip. So every clock-to-output arc of the fast model must be faster than
+# the same arc of the slow one by a tenth at least, at the smallest load.
+set fast_ratio 0.9
+proc clock_to_output {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set delays {}
+  set pattern {related_pin\s*:\s*"([^"]+)"\s*;\s*timing_type\s*:\s*rising_edge\s*;\s*cell_rise\([^)]*\)\s*\{\s*index_1\([^)]*\)\s*;\s*values\("\s*([-0-9.eE+]+)}
+  foreach chunk [lrange [split [regsub -all {\n[ \t]*pin\("} $text "\x01"] "\x01"] 1 end] {
+    set name [lindex [split $chunk \"] 0]
+    foreach {-> clock delay} [regexp -all -inline $pattern $chunk] {
+      dict set delays "$name from $clock" $delay
+    }
+  }
+  return $delays
+}
+if {[dict exists $present lib_ss] && [dict exists $present lib_ff]} {
+  set slow [clock_to_output [dict get $present lib_ss]]
+  set fast [clock_to_output [dict get $present lib_ff]]
+  set faults {}
+  set worst 0
+  set worst_arc none
+  dict for {arc delay} $slow {
+    if {![dict exists $fast $arc]} {
+      lappend faults "$arc lacks in the fast model"
+      continue
+    }
+    set ratio [expr {$delay > 0 ? [dict get $fast $arc] / $delay : 1e9}]
+    if {$ratio > $worst} { lassign [list $ratio $arc] worst worst_arc }
+    if {$ratio >= $fast_ratio} { lappend faults [format "%s %.1f ps fast, %.1f ps slow" $arc [dict get $fast $arc] $delay] }
+  }
+  foreach arc [difference [dict keys $fast] $slow] { lappend faults "$arc lacks in the slow model" }
+  set ok [expr {[dict size $slow] > 0 && ![llength $faults]}]
+  result $ok corners [format "%d clock-to-output arcs, %d faults (fast over %.2f of slow), largest ratio %.2f (%s)%s" \
+    [dict size $slow] [llength $faults] $fast_ratio $worst $worst_arc \
+    [expr {[llength $faults] ? ", first: [lindex $faults 0]" : ""}]]
+}
+
 # LIBRARIES
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)

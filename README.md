@@ -183,7 +183,7 @@ Each was seen to fail once on the bad input named here.
 | `make check-scan` | Icarus shift of a pattern through all 16 chains of the final netlist (`SCAN_NETLIST`), then all three resets in functional mode and one host-path read, whose tag, status and data must match what was sent | tests/cases/scan_break_link.sh; tests/cases/scan_core_reset_only.sh (core reset alone after the shift) |
 | `make check-xprop` | Four-state Icarus run of the RTL: no valid, ready, status or APB output unknown after each reset | tests/cases/xprop_head_valid.sh; tests/cases/xprop_rsp_status.sh |
 | `make check-clocks` | Insertion and skew per domain and region, gated share, SLVT share and utilization over the L, at SS with the 5% late derate (`MEASURE_DB`) | tests/cases/free_fifo.tcl (`make check-clocks-case`) |
-| `make check-views` | Every hand-off view in build/hdmr/views (`VIEW_DIR`, build/eco1/views for release 1.1) read back: the netlist links, each SDC reads on it without an unmatched object, Liberty and LEF pins equal the ports, VDD and VSS are `pg_pin` groups of their types and voltages, and no obstruction of the abstract reaches into the notch | tests/cases/views_port_name.sh and tests/cases/views_plain_supply.sh (`make check-views-case`); tests/cases/views_full_box_lef.sh |
+| `make check-views` | Every hand-off view in build/hdmr/views (`VIEW_DIR`, build/eco1/views for release 1.1) read back: the netlist links, each SDC reads on it without an unmatched object, Liberty and LEF pins equal the ports, VDD and VSS are `pg_pin` groups of their types and voltages, every clock-to-output arc of the FF model is below 0.9 of the same SS arc at the smallest load (a model written with both corners loaded takes the slow delays), and no obstruction of the abstract reaches into the notch | tests/cases/views_port_name.sh, tests/cases/views_plain_supply.sh and tests/cases/views_slow_fast.sh (`make check-views-case`); tests/cases/views_full_box_lef.sh |
 | `make -f mk/bench.mk bench-probe-both` | The bench runs with tb/hdmr_probe.sv bound in, on rtl/ and on the patched copy (`BENCH_COPY`): no regional gated clock ticks once the ports are quiet, a buffered line reaches `lnk_rsp` four cycles after its read, and the skid queue never overflows | tests/cases/skid_overflow.sh (admission that ignores the free count; 9 of 12 runs fail) |
 | `make risk-paths` | Worst setup slack of each merge path stage, of the bias decision and of each regional gate enable, at SS on a routed database with its SPEF (`RISK_DB`, `RISK_SPEF`), and no exception on any enable path | tests/cases/risk_head_rtl_name.tcl (`RISK_GROUPS`) |
 
