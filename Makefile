@@ -131,3 +131,11 @@ clean-flow:
 
 # RELEASE 1.1
 include mk/eco1/eco1.mk
+
+# HAND-OFF VIEW SIGNATURE
+# The LEF, Liberty and SDC views of both releases are written again when the view script
+# changes, as the stages are when theirs do.
+$(eval $(call signature,views,flow/views.tcl,))
+VIEW_WRITTEN = $(addprefix $(BUILD_DIR)/$(DESIGN),.lef _ss.lib _ff.lib) $(addprefix $(VIEW_DIR)/$(DESIGN),_func.sdc _shift.sdc) \
+  $(addprefix $(ECO1_DIR)/$(DESIGN),.lef _ss.lib _ff.lib) $(addprefix $(ECO1_VIEW_DIR)/$(DESIGN),_func.sdc _shift.sdc)
+$(VIEW_WRITTEN): $(BUILD_DIR)/sig/views.sig

@@ -664,8 +664,15 @@ obstruction reaches into the notch.
      - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), functional
        mode, from the routed parasitics. Each corner is written in a session
        of its own, since with both corners loaded the fast view takes the
-       slow clock-to-output delays. Inputs are driven ideally, so the chip's
-       own driver is timed on top. The file's first line marks the arcs
+       slow clock-to-output delays. Inputs are driven ideally: the models
+       read the functional constraints without their ``set_driving_cell``
+       line, which ``set_drive 0`` does not undo, so the chip's own driver
+       is timed on top. Before that change the views counted the
+       constraints' buffer into every arc; the largest difference was on
+       ``mem_rsp_valid``, whose SS hold constraint was 56.6 ps with the
+       buffer and is 114.4 ps without, and clock-to-output arcs were 2.6 to
+       8.9 ps slower at SS (views of the build of commit 44cd053, written
+       again with the corrected script). The file's first line marks the arcs
        through the SRAMs as estimates, since the SRAM views are typical
        only.
    * - ``hdmr.v``, ``hdmr.spef``

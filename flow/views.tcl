@@ -25,7 +25,28 @@ if {$::env(VIEW_KIND) eq "sdc"} {
   read_spef $::env(INPUT_SPEF)
 }
 set ::clock_tree_built 1
-foreach file $::env(SDC_FILE) { read_sdc $file }
+
+# A timing model counts the SDC's input driver, the clock ports' included, into every arc,
+# and the integrator's own driver then comes on top. set_drive does not undo
+# set_driving_cell, so the models read each SDC without its set_driving_cell lines, and
+# the inputs are driven ideally. The constraint views keep the driver.
+set sdc_copy $::env(OUTPUT_VIEW).sdc
+foreach file $::env(SDC_FILE) {
+  if {$::env(VIEW_KIND) ne "lib"} {
+    read_sdc $file
+    continue
+  }
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+  puts "VIEW $file read without [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines"
+  set channel [open $sdc_copy w]
+  puts $channel [join $kept \n]
+  close $channel
+  read_sdc $sdc_copy
+  file delete $sdc_copy
+}
 
 # VIEWS
 # Each view takes its name only once it is complete, so that a failed session never
@@ -66,9 +87,6 @@ switch $::env(VIEW_KIND) {
     puts "LEF $count obstructions cut to the L, notch corner at ($xn, $yn)"
   }
   lib {
-    # The timing model would count the SDC's port driver into every arc, and the
-    # integrator's own driver would then come on top, so the inputs are driven ideally.
-    set_drive 0 [all_inputs]
     write_timing_model -library_name $::env(VIEW_NAME) $partial
 
     set channel [open $partial]

@@ -198,7 +198,7 @@ Each was seen to fail once on the bad input named here.
 | `make cts`, `make layout` | Scan stitching and the clock trunks and trees; then global and detailed routing, the ECO, fill, the final database and GDS |
 | `make eco` | Tap balance, slew and hold repair on the extracted routed database; a global route gives guides to the changed nets, every other net keeps the guides of the global-route stage, and the detailed router routes the whole database with every net ordinary (part of `make layout` since the fourth full pass) |
 | `make eco1` | Release 1.1: the patches of eco/ applied to a copy in build/eco1/src, its synthesis, the ECO on the release 1.0 final database (flow/eco1.py), the finish stage and the GDS, all in build/eco1 |
-| `make views` | The hand-off folder build/hdmr/views, and build/eco1/views from the release 1.1 database with the GDS, abstract LEF, Liberty at SS and FF, routed netlist, SPEF and an SDC for each mode (`func`, `shift`) that OpenSTA writes from the constraints read on the routed design. Each Liberty file is written with its corner alone and marks arcs through the SRAMs as estimates. The abstract blocks the L, not the notch. The LEF and Liberty also stay beside the final database |
+| `make views` | The hand-off folder build/hdmr/views, and build/eco1/views from the release 1.1 database with the GDS, abstract LEF, Liberty at SS and FF, routed netlist, SPEF and an SDC for each mode (`func`, `shift`) that OpenSTA writes from the constraints read on the routed design. Each Liberty file is written with its corner alone, from the functional SDC without its `set_driving_cell` line so that inputs are driven ideally, and marks arcs through the SRAMs as estimates. The LEF, Liberty and SDC views are written again when flow/views.tcl changes. The abstract blocks the L, not the notch. The LEF and Liberty also stay beside the final database |
 | `make signoff` | Builds release 1.0 to GDS and views (eight threads, detailed routing at twelve), then the release 1.1 ECO and its views, runs `signoff run` in full on signoff/hdmr.toml and then on signoff/hdmr_eco1.toml, and then the own checks on each release. It needs about 34 GB of memory, at the detailed route and the ECO routes |
 | `make bench` | The testbench runs with Verilator, locally |
 | `make model` | The two Murphi models (needs `rumur` from apt; outside CI) |
