@@ -1121,6 +1121,13 @@ two cones hold 49 cells and the register.
    * - Accept cycles lost per macro cycle
      - 1
      - Interface specification, section Throughput
+   * - Accept cycles lost per tag write
+     - 1
+     - Set for release 1.1 as one lost cycle for each tag write. Not met:
+       a flip commit writes one tag but takes two macro cycles, its set
+       read and its invalidation write (section Lookup pipeline), so the
+       accept sequence gives 1.20 (6 cycles for 4 installs and 1 commit).
+       The release 1.1 configuration lists it as open
    * - Cells added
      - 25
      - The new cone, less the inverters taken from the database
