@@ -671,8 +671,8 @@ obstruction reaches into the notch.
        constraints' buffer into every arc; the largest difference was on
        ``mem_rsp_valid``, whose SS hold constraint was 56.6 ps with the
        buffer and is 114.4 ps without, and clock-to-output arcs were 2.6 to
-       8.9 ps slower at SS (views of the build of commit 44cd053, written
-       again with the corrected script). The file's first line marks the arcs
+       8.9 ps slower at SS (views of the builds of commits 44cd053 and
+       d258b29, written again with the corrected script). The file's first line marks the arcs
        through the SRAMs as estimates, since the SRAM views are typical
        only.
    * - ``hdmr.v``, ``hdmr.spef``
@@ -692,9 +692,14 @@ with a ``voltage_map`` for each, and no supply as a signal pin.
 Release 1.1 is handed off from ``build/eco1/views/``, which holds the same
 files written from the ECO's database (section Open at hand-off). Its ports,
 pins, abstract and outline are those of release 1.0. The views of both
-releases are rebuilt from commit 44cd053 with::
+releases are rebuilt with::
 
     make views NUM_THREADS=8
+
+The views of both releases in the build of commit d258b29 were written
+again so with the view script of commit 4ac7814, and the view check passed
+on each (24 checks, the corner comparison among them: largest ratio of a
+fast to a slow clock-to-output arc 0.63).
 
 The detailed route runs at its default of 12 threads. A run repeats exactly
 only at the same thread counts.
@@ -715,6 +720,14 @@ ECO*). Release 1.1 gave +7.8 ps of setup and +6.1 ps of hold at sign-off,
 core insertion and skew of 305.9 and 52.6 ps, and the IR drop and power of
 release 1.0 within 0.01%. The release 1.0 figures below were repeated by the
 same run.
+
+Release 1.1 is not signed off on one item. Its configuration holds the bound
+of one lost accept cycle per tag write since commit d258b29, and the accept
+run gives 1.20, because a flip commit takes two cycles of the single-ported
+tag macros for one tag write (specification, section Release 1.1 ECO). A
+fresh clone of commit d258b29 repeated every figure of both releases and
+ended SIGNOFF PASS for release 1.0 and SIGNOFF OPEN for release 1.1, with
+that bound as its only open item.
 
 The views and figures above come from the eighth full pass. One ``make
 signoff SIGNOFF_FLAGS=--record DROUTE_THREADS=12`` on a fresh clone of

@@ -198,6 +198,31 @@ in a 12 um window.
      -
      - 76
 
+Goal per tag write
+------------------
+
+Commit d258b29 added the bound of one lost accept cycle per tag write
+(``bench_accept_lost_per_tag_write``) to the release 1.1 configuration, and
+listed it in signoff/pending with its figure and cause, since a flip commit
+writes one tag in two macro cycles. A fresh clone of that commit ran
+``make signoff SIGNOFF_FLAGS=--record``, which exited 0 after 10,350 s
+(172 min 30 s). Its release 1.0 and release 1.1 figures equalled those of
+the run of commit 44cd053 above: setup +7.5 and +7.8 ps, hold +6.1 ps,
+clock-pin slew 50.6 ps, IR drop 2.39%, power 144.66 mW, wire 653,178 and
+653,171 um, core insertion and skew 305.6/53.1 and 305.9/52.6 ps, and the
+ECO's 16, 17, 0, 0 and 76. Every own check passed on both releases.
+
+.. code-block:: text
+
+   SIGNOFF PASS hdmr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   fail bench_accept_lost_per_tag_write: 1.2 (at most 1) [open: 1.20 lost accept cycles per tag write ...]
+   SIGNOFF OPEN hdmr_eco1 (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The accept run's lines are those of the passing run: 6 lost cycles, 5 tag
+writes (4 installs and 1 commit), 1.20 per tag write and 1.00 per macro
+cycle. On the release 1.0 RTL the failing run above gives 10 lost cycles
+for the same 5 tag writes, 2.00 per tag write.
+
 Not checked or open
 -------------------
 
@@ -205,7 +230,9 @@ Not checked or open
   iterations, so the ECO stage takes 1,413 s for 34 nets, and it
   moved the wires of 42 more nets than lost theirs (76 rerouted).
 - A ``FLIP_COMMIT`` still costs two accept cycles. The interface
-  specification now says so, and no RTL change was tried.
+  specification now says so, and no RTL change was tried. The bound of one
+  lost cycle per tag write is open (1.20), and the release 1.1
+  configuration ends SIGNOFF OPEN.
 - The accept sequence counts installs from refill returns and assumes each
   is written within 64 cycles of its return.
 - The first trial's routing, drc and later sign-off checks were stopped to

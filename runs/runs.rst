@@ -226,3 +226,11 @@ named in the first column.
      - 0
      - 0 router markers in the ECO route; sign-off 0 router and 0 judged deck markers, SIGNOFF PASS for both configurations
      - 22,876 with taps (0.4 um2 below release 1.0)
+   * - Release 1.1 with the goal per tag write: clean clone of commit d258b29 (Release 1.1 ECO, section Goal per tag write)
+     - GDS of both releases, sign-off of both
+     - +17.3 (flow); +7.8 (sign-off)
+     - 0
+     - +6.1 (FF, both modes)
+     - 0
+     - sign-off 0 router and 0 judged deck markers; SIGNOFF PASS for release 1.0, SIGNOFF OPEN for release 1.1 (goal per tag write, 1.20)
+     - 22,876 with taps

@@ -17,29 +17,35 @@ along the south, and the empty notch in the north-east.
 
 ## Targets and results
 
-The design is **signed off** in two releases. **Release 1.0** rests on
-commit 77243bd (run record *Eighth full pass*). **Release 1.1** rests on
-commit 44cd053. It is release 1.0 with one functional ECO on the routed
-database, which drops a term from the admission count, so that the link
-input loses one accept cycle per install as the interface specification's
-Throughput section allows, where release 1.0 lost two (run record *Release
-1.1 ECO*). The RTL was frozen at commit 8f47029, with the outline (a 237.60
-um box with its north-east quarter cut away, 42,340.32 um2 of die,
-specification section Outline), and changed after freeze only for the
-review rows S5 and S7 (commit 027c6d5). Release 1.1's change is a patch in
-eco/ that make applies to a copy, so rtl/ still builds release 1.0.
+**Release 1.0** is **signed off** and rests on commit 77243bd (run record
+*Eighth full pass*). **Release 1.1** is release 1.0 with one functional ECO
+on the routed database, which drops a term from the admission count, so that
+the link input loses one accept cycle per install where release 1.0 lost two
+(run record *Release 1.1 ECO*). Its database is built from commit 44cd053,
+whose configuration ended SIGNOFF PASS. Its configuration now also holds the
+bound of one lost accept cycle per tag write, which the ECO does not meet: a
+flip commit writes one tag but takes two cycles of the single-ported tag
+macros, its set read and its invalidation write, so the accept run gives
+1.20 cycles per tag write. That bound is the one open row of
+signoff/pending, and release 1.1 ends SIGNOFF OPEN, not signed off. The RTL
+was frozen at commit 8f47029, with the outline (a 237.60 um box with its
+north-east quarter cut away, 42,340.32 um2 of die, specification section
+Outline), and changed after freeze only for the review rows S5 and S7
+(commit 027c6d5). Release 1.1's change is a patch in eco/ that make applies
+to a copy, so rtl/ still builds release 1.0.
 
-In the release 1.1 run, `make signoff SIGNOFF_FLAGS=--record` on a fresh
-clone of commit 44cd053 built release 1.0 from RTL to GDS and views, then
+In the last full run, `make signoff SIGNOFF_FLAGS=--record` on a fresh
+clone of commit d258b29 built release 1.0 from RTL to GDS and views, then
 the ECO on its final database and the release 1.1 views, and ran `signoff
-run` in full on both configurations. Both ended SIGNOFF PASS (`hdmr` with 27
-checks passed, `hdmr_eco1` with 28), the own checks of both releases passed,
-and make exited 0 after 3 h 18 min (run record *Release 1.1 ECO*). Its
-release 1.0 database has the figures of the eighth pass. `signoff run
---release` on the release 1.1 configuration of that build ended SIGNOFF PASS
-with 29 checks passed, the recorded figures among them. Setup and hold pass
-in both modes at every corner in both releases, and the sign-off routing and
-DRC checks found no marker. The signoff/pending list is empty. The SRAM
+run` in full on both configurations. `hdmr` ended SIGNOFF PASS with 27
+checks passed. `hdmr_eco1` ended SIGNOFF OPEN with 27 checks passed and the
+goals check open on the per-tag-write bound alone. The own checks of both
+releases passed, and make exited 0 after 2 h 53 min (run record *Release
+1.1 ECO*, section Goal per tag write). Every figure of both releases equalled
+that of the run of commit 44cd053, which ended SIGNOFF PASS for both
+configurations and whose `signoff run --release` on release 1.1 passed
+with 29 checks. Setup and hold pass in both modes at every corner in both
+releases, and the sign-off routing and DRC checks found no marker. The SRAM
 views are typical only, so paths through the SRAMs, power and IR drop are
 estimates.
 
@@ -47,6 +53,7 @@ estimates.
 |---|---|---|---|---|
 | Device-bias throughput | 1,000 lines per 1,000 cycles | 1,000 (9,212 lines in 9,216 cycles, rounded) | 1,000 (9,214 lines in 9,216 cycles) | bench run workload |
 | Accept cycles lost per macro cycle of installs and commits | 1 | 1.67 (two per install) | 1.00 | accept sequence (`+test=flips +accept`) |
+| Accept cycles lost per tag write | 1 | 2.00 (10 for 4 installs and 1 commit) | 1.20 (6 for 5), **open**: a commit takes two macro cycles | accept sequence |
 | clk_core setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +16.9 ps (flow, extracted; sign-off command: +7.5 ps over all clocks, both modes) | +17.3 ps (flow, extracted; sign-off command: +7.8 ps over all clocks, both modes) | Eighth full pass; Release 1.1 ECO |
 | clk_mem setup at SS | WNS >= 0 | +26.9 ps (flow, extracted) | +26.9 ps (flow, extracted) | as above |
 | Hold at SS and FF, both modes | >= 0 | +6.1 ps at FF in both modes, scan outputs included | +6.1 ps at FF in both modes, scan outputs included | sign-off command |
@@ -128,6 +135,8 @@ Open (each with its figure in the run records):
   in 706 s, the function half in 496 s beside the flow half in 706 s, while
   the release 1.1 sign-off run's placement shared the machine, and one of
   commit 5a47f17 on the idle machine passed in 578 s (function half 425 s).
+  One of commit d0f8422 passed in 485 s (function half 351 s) while view
+  writing and a sign-off run shared the machine.
   CI's time on the CI machine itself was not measured.
 - The ECO stage's core balance works on whole regions. One merge leaf
   (`clknet_leaf_150_gclk_merge`, 20 registers over 43 um, driver at one
@@ -139,7 +148,10 @@ Open (each with its figure in the run records):
   and one for its invalidation write, because the tag macros are
   single-ported. The interface specification's Throughput section said one
   until the accept sequence measured two on both releases, and now states
-  two.
+  two. The release 1.1 bound of one lost cycle per tag write is therefore
+  not met (1.20) and stands open in signoff/pending, so release 1.1 ends
+  SIGNOFF OPEN. Meeting it would need a commit without the set read, a
+  change of the flip and lookup design that no RTL change tried.
 - The accept sequence counts installs from the refill returns at the memory
   port and assumes each is written within 64 cycles of its return (15 on
   release 1.1). A design that made extra refills would be allowed one more
