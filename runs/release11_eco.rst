@@ -218,6 +218,15 @@ ECO's 16, 17, 0, 0 and 76. Every own check passed on both releases.
    fail bench_accept_lost_per_tag_write: 1.2 (at most 1) [open: 1.20 lost accept cycles per tag write ...]
    SIGNOFF OPEN hdmr_eco1 (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record
 
+``signoff run --release`` on the release 1.1 configuration of the same
+build, where no item may be open:
+
+.. code-block:: text
+
+   FAIL  goals        8 of 9 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL hdmr_eco1 (not signed off): 28 passed; failed: goals; not applicable: lock, antenna, rebuilt, levels, faults
+
 The accept run's lines are those of the passing run: 6 lost cycles, 5 tag
 writes (4 installs and 1 commit), 1.20 per tag write and 1.00 per macro
 cycle. On the release 1.0 RTL the failing run above gives 10 lost cycles

@@ -44,7 +44,10 @@ releases passed, and make exited 0 after 2 h 53 min (run record *Release
 1.1 ECO*, section Goal per tag write). Every figure of both releases equalled
 that of the run of commit 44cd053, which ended SIGNOFF PASS for both
 configurations and whose `signoff run --release` on release 1.1 passed
-with 29 checks. Setup and hold pass in both modes at every corner in both
+with 29 checks. On the build of commit d258b29, `signoff run --release` on
+release 1.1 ended SIGNOFF FAIL: 28 checks passed, the record among them (22
+of 22 figures), and goals failed on the per-tag-write bound, since the
+release bars allow no open item. Setup and hold pass in both modes at every corner in both
 releases, and the sign-off routing and DRC checks found no marker. The SRAM
 views are typical only, so paths through the SRAMs, power and IR drop are
 estimates.
