@@ -139,7 +139,8 @@ Open (each with its figure in the run records):
   the release 1.1 sign-off run's placement shared the machine, and one of
   commit 5a47f17 on the idle machine passed in 578 s (function half 425 s).
   One of commit d0f8422 passed in 485 s (function half 351 s) while view
-  writing and a sign-off run shared the machine.
+  writing and a sign-off run ran beside it, and one of commit 22f4029 on
+  the idle machine in 463 s (function half 349 s).
   CI's time on the CI machine itself was not measured.
 - The ECO stage's core balance works on whole regions. One merge leaf
   (`clknet_leaf_150_gclk_merge`, 20 registers over 43 um, driver at one
