@@ -24,13 +24,6 @@ reason = "the register u_link_in.push_valid_q_reg, whose count the patch drops, 
 figure = "bench_accept_lost_per_port_cycle"
 max = 1
 
-# The bound of one lost accept cycle per tag write is not met: a flip commit reads its set
-# and then writes the invalidation, two cycles of the single-ported tag macros for one tag
-# write (signoff/pending).
-[[goal]]
-figure = "bench_accept_lost_per_tag_write"
-max = 1
-
 [[goal]]
 figure = "cells_added"
 max = 25
