@@ -234,3 +234,11 @@ named in the first column.
      - 0
      - sign-off 0 router and 0 judged deck markers; SIGNOFF PASS for release 1.0, SIGNOFF OPEN for release 1.1 (goal per tag write, 1.20)
      - 22,876 with taps
+   * - Release 1.1 sign-off: ``signoff run --release`` at commit 3999937 on the database of the d258b29 build (Release 1.1 ECO, section Release sign-off)
+     - sign-off of release 1.1 only
+     - +7.8 (sign-off)
+     - 0
+     - +6.1 (FF, both modes)
+     - 0
+     - sign-off 0 router and 0 judged deck markers; SIGNOFF PASS (30 passed, record 22 of 22)
+     - 22,876 with taps
