@@ -132,6 +132,9 @@ clean-flow:
 # RELEASE 1.1
 include mk/eco1/eco1.mk
 
+# RELEASE 1.2
+include mk/eco2/eco2.mk
+
 # HAND-OFF VIEW SIGNATURE
 # The LEF, Liberty and SDC views of both releases are written again when the view script
 # changes, as the stages are when theirs do.
