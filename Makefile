@@ -136,9 +136,10 @@ include mk/eco1/eco1.mk
 include mk/eco2/eco2.mk
 
 # HAND-OFF VIEW SIGNATURE
-# The LEF, Liberty and SDC views of both releases are written again when the view script
+# The LEF, Liberty and SDC views of every release are written again when the view script
 # changes, as the stages are when theirs do.
 $(eval $(call signature,views,flow/views.tcl,))
 VIEW_WRITTEN = $(addprefix $(BUILD_DIR)/$(DESIGN),.lef _ss.lib _ff.lib) $(addprefix $(VIEW_DIR)/$(DESIGN),_func.sdc _shift.sdc) \
-  $(addprefix $(ECO1_DIR)/$(DESIGN),.lef _ss.lib _ff.lib) $(addprefix $(ECO1_VIEW_DIR)/$(DESIGN),_func.sdc _shift.sdc)
+  $(addprefix $(ECO1_DIR)/$(DESIGN),.lef _ss.lib _ff.lib) $(addprefix $(ECO1_VIEW_DIR)/$(DESIGN),_func.sdc _shift.sdc) \
+  $(addprefix $(ECO2_DIR)/$(DESIGN),.lef _ss.lib _ff.lib) $(addprefix $(ECO2_VIEW_DIR)/$(DESIGN),_func.sdc _shift.sdc)
 $(VIEW_WRITTEN): $(BUILD_DIR)/sig/views.sig

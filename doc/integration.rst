@@ -704,6 +704,18 @@ fast to a slow clock-to-output arc 0.63).
 The detailed route runs at its default of 12 threads. A run repeats exactly
 only at the same thread counts.
 
+Release 1.2
+===========
+
+Release 1.2 gates the clock of each lookup macro, the four
+``fakeram7_256x32`` tag macros and the four ``fakeram_256x64`` bias macros,
+and stops it while the macro's read data already holds the words that the
+next lookup needs (specification, section Release 1.2 ECO). A compiled SRAM
+put in place of these macros' behavioural models must therefore hold its
+read data while its clock is stopped, for any number of cycles, until its
+next clock edge with ``ce_in`` at 1. An SRAM that cannot do this cannot
+replace them without a design change.
+
 Open at hand-off
 ================
 

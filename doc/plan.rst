@@ -330,6 +330,13 @@ Power is per macro as set for the IR drop analysis. Macro contents are not
 reset, which is why the lookup sweeps all 256 sets after a core reset. Every
 signal pin is on M4 at the west edge of the unrotated macro.
 
+A macro's read data holds its last read until the next clock edge with
+``ce_in`` at 1, and a write cycle returns the old word of the written
+address. From release 1.2 the tag and bias macros' clocks are stopped while
+their outputs hold the words that the next lookup needs (section Release 1.2
+ECO), so the design relies on the read data holding while the clock is
+stopped. A compiled SRAM in their place must do the same.
+
 Clocks and resets
 -----------------
 
@@ -1142,6 +1149,362 @@ tag write and 1.00 per macro cycle, and the bound per macro cycle holds.
      - Three for each cell of both cones: the nets on their pins, and the
        neighbours that the router moves to clear its markers
 
+Release 1.2 ECO
+===============
+
+The eight lookup macros take a clock edge in every cycle in which the lookup
+region's gate is open. In the release 1.1 sign-off run of the clean build of
+commit d258b29 that was 94% of the workload's core cycles, and their clock
+pins drew 20.26 mW of the block's 144.66 mW. Release 1.2 gates the clock of
+each macro so that it ticks only when the macro's output must change.
+``eco/lookup_gate.patch`` makes the change in ``lookup``. Make applies it
+after the release 1.1 patches to a copy of ``rtl/`` and ``tb/``, and the
+ECO is made on the release 1.1 final database. The RTL and scripts of the
+earlier releases stay as they are.
+
+Held sets
+---------
+
+The tag group (``u_tag0`` to ``u_tag3``) and the bias group (``u_bias0`` to
+``u_bias3``) each have a held set in ``lookup``, which is an 8-bit set
+number and a valid bit (``tag_held_set_q``, ``tag_held_valid_q``,
+``bias_held_set_q``, ``bias_held_valid_q``). While the valid bit is set, the
+outputs of the group hold the words that its macros store for that set. A
+group is clocked only as the table below gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case in a core cycle
+     - Tag group
+     - Bias group
+   * - A request in L0 whose set differs from the held set, or nothing held
+     - Clocked, held set becomes the request's
+     - Clocked, held set becomes the request's
+   * - A commit's set read (``inval_read_go``, only with L0 empty)
+     - Clocked, held set becomes the commit's
+     - Not clocked, held set unchanged
+   * - A sweep write, an install or an invalidation write
+     - Clocked, held set cleared
+     - Clocked and held set cleared for an install. Not clocked and held
+       set unchanged for the others
+   * - Core reset
+     - Clocked, held set cleared
+     - Clocked, held set cleared
+   * - Anything else
+     - Not clocked
+     - Not clocked
+
+A write clears its group's held set, because the output after a write cycle
+is the old word of the written set and no longer matches the macro. The
+bias macros are written only by an install, so a sweep or an invalidation
+leaves the bias group alone. Only the valid bits are reset. A set number is
+read only while its valid bit is set, so it needs no reset.
+
+The set of a request is ``req_line[19:12]`` (``req_set``), and that of a
+commit is ``commit_entry[7:0]``. One enable serves the four gates of a
+group, with one term for each row of the table that clocks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Term
+     - ``tag_clk_en``
+     - ``bias_clk_en``
+   * - Request
+     - ``req_valid`` and (``tag_held_valid_q`` low or ``tag_held_set_q``
+       different from ``req_set``)
+     - ``req_valid`` and (``bias_held_valid_q`` low or ``bias_held_set_q``
+       different from ``req_set``)
+   * - Commit set read
+     - ``inval_read_go``
+     -
+   * - Write
+     - Any bit of ``tag_write`` (sweep, install, invalidation)
+     - ``install_go``
+   * - Core reset
+     - ``rst``
+     - ``rst``
+
+The gates of way m are ``u_lookup.g_macro_gate[m].u_tag_gate`` and
+``u_lookup.g_macro_gate[m].u_bias_gate``, each a ``clock_gate`` wrapper on
+``gclk_lookup`` with ``scan_en`` as its test enable. They drive
+``tag_clk[m]`` and ``bias_clk[m]``. In scan shift ``scan_en`` holds every
+gate open, as it does the regional gates. A core reset follows every shift
+and clears both held sets, so the first lookup after a test reads the
+macros again.
+
+The commit-read term is there because a commit reads its set with L0 empty,
+when no request term opens the tag gate. Without it the tag outputs would
+still hold the set S of the last request. The invalidation would compare the
+committed entry's tag against set S, find no way and write nothing, and once
+the tracker released the flipped page its reads would take the device path
+with the old device bias (design review, row R15). A commit does not use the
+bias outputs, so the bias gate stays closed for it.
+
+The design now relies on the macro property given in section Memories, that
+read data holds while the clock is stopped.
+
+Enable timing
+-------------
+
+Each gate takes the place of its macro's feed buffer on the same clock net,
+so its clock arrives one buffer ahead of the macro's. We read the clock
+with OpenSTA on the final database and SS parasitics of the release 1.1
+sign-off run. The feed buffers' inputs see the clock from 205.1 ps (early)
+and the macros' clock pins up to 288.8 ps (late).
+
+The enable is launched by the L0 registers (``req_valid``,
+``req_line[19:12]``), by the registers behind the macro port (commit state
+and way mask, sweep flag, the refill units' install and way bits), by the
+held sets and by the core reset synchronizer. In the resynthesized netlist
+its deepest term is the tag write decode, nine levels from a refill unit's
+``install_pending``, and the request compare takes five. The tag enable is
+the tag macros' ``ce_in`` logic with the compare and one more OR on top, so
+the budget starts from the measured path to ``ce_in``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Cycle
+     - 1,000
+   * - Setup uncertainty
+     - -30
+   * - ICG setup at SS, largest entry of the table
+     - -90
+   * - Gate clock ahead of the launch clock (205.1 ps early at the gate,
+       286.3 ps late at ``u_link_in.req_valid_reg``)
+     - -81
+   * - ``u_link_in.req_valid_reg`` to ``ce_in`` of ``u_tag3`` in release
+       1.1, the slowest of the four (clock to output, six cells and the
+       wire across the array)
+     - -607
+   * - Compare and OR beyond the ``ce_in`` logic, two levels at that path's
+       mean of 76 ps
+     - -152
+   * - Margin
+     - 40
+
+The clock and path figures carry the 5% derates. The SS Liberty of the SLVT
+sequential cells gives ``ICGx5_ASAP7_75t_SL`` an ENA setup of 42.3 ps with
+40 ps slews on both pins and at most 89.8 ps anywhere in its table
+(``ICGx4_ASAP7_75t_SL``, 45.2 and 90.8 ps). With the setup at 40 ps slews
+the margin would be 88 ps. It is small because the tag enable carries the
+whole write decode and starts at a heavily loaded register, and the copied
+cone adds load to the same leaves. The bias enable has five levels. Every
+gate enable must meet setup at its gate with no timing exception.
+
+Hold at the macro pins
+----------------------
+
+A gate in place of a feed buffer moves the hold checks at its macro's
+``ce_in``, ``we_in``, ``addr_in`` and ``wd_in`` by the difference between
+its clock arrival and the buffer's. In the release 1.1 sign-off run the 396
+timed input pins of the lookup macros had at least +11.0 ps of hold slack at
+FF (``wd_in[18]`` of ``u_bias2``), 5 of them less than +15 ps and 38 less
+than +20 ps. Each gate is sized so that its clock reaches the macro when the
+buffer's did, and every pin then keeps the hold slack of release 1.1.
+
+Where a gate arrives later than a pin's slack allows, the ECO puts a hold
+buffer on that pin. A gate more than 15 ps late is resized instead, so at
+most the 5 pins under +15 ps take a hold buffer.
+
+The ECO
+-------
+
+- ``make eco2-synth`` synthesizes the patched copy with the flow's synthesis
+  script and writes the netlist as JSON. ``make eco2`` runs the ECO on the
+  release 1.1 final database.
+- The feed buffers ``clkbuf_sram_18`` to ``clkbuf_sram_25``
+  (``BUFx12_ASAP7_75t_SL``, the first four for ``u_bias0`` to ``u_bias3``,
+  the others for ``u_tag0`` to ``u_tag3``) are replaced by the gates
+  ``u_lookup.g_macro_gate[m].u_tag_gate.u_icg`` and
+  ``u_lookup.g_macro_gate[m].u_bias_gate.u_icg``. Each gate is an SLVT ICG
+  at its buffer's place on its buffer's input net, sized to the buffer's
+  arrival.
+- The 18 held-set flops are added as scan flops on the nearest leaf nets of
+  the lookup region's tree, and join the scan chain whose link is nearest
+  the cone, which grows by 18 flops.
+- The fan-in cones of the flops' D pins and of the gates' ENA pins are
+  copied from the new netlist, back to register outputs, macro outputs and
+  ports. They hold 153 cells and 50 leaves, which are 32 release 1.1
+  registers and the 18 new flops. Of the 37 inverters, 27 invert a release
+  1.1 register and 2 a new flop. As in release 1.1, an inverter of a
+  register that the database already inverts may be taken from the database
+  with its buffered net instead of a copy.
+- Only the new cells are placed, with every other cell locked. The changed
+  nets are routed, and hold is repaired at the macro input pins where it is
+  needed.
+- The finish stage of release 1.1 fills, extracts and times the result.
+
+The bounds below were set from the cone before the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Figure
+     - Bound
+     - Reason
+   * - Cells added
+     - 184
+     - The cone's 153 cells, 18 flops, 8 gates and at most 5 hold buffers,
+       less any inverter taken from the database
+   * - Cells removed
+     - 8
+     - The feed buffers. Each gate takes its buffer's input net and the
+       macros keep their ``ce_in`` and ``we_in`` logic, so no gate is left
+       dead
+   * - Cells resized, cells moved
+     - 0
+     - Every release 1.1 cell is locked
+   * - Nets rerouted
+     - 576
+     - Three for each of the 192 cells added or removed, as in release 1.1
+
+The ECO must not change the ports, pins, pin order or outline, the placement
+of any release 1.1 cell but the removed feed buffers, or the clock tree but
+the eight macro clock branches and the leaf nets that gain the held-set
+flops.
+
+Power
+-----
+
+In the release 1.1 sign-off run of the d258b29 build, each lookup macro's
+clock pin made 1.88292e9 transitions per second on the workload (duty 0.47)
+against 2e9 for ``clk_core``. That is 12,617 clocked cycles in the run's
+13,401. Its per-instance report gives the eight macros the same power to
+within 0.1 uW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+   * - ``u_tag0`` to ``u_tag3`` (``fakeram7_256x32``)
+     - 2.533 each
+     - 0.000
+     - 0.129 each
+   * - ``u_bias0`` to ``u_bias3`` (``fakeram_256x64``)
+     - 2.533 each
+     - 0.000
+     - 0.129 each
+
+The internal power of the eight macros is 20.26 mW. The macro Liberty
+charges 1.345 pJ for every transition of ``clk`` whatever ``ce_in`` is, and
+the other pins add at most 0.04 uW, so the internal power is clock-pin
+power and scales with the clocked cycles.
+
+We counted those cycles in the workload run of the release 1.2 copy, with a
+counter bound into ``lookup`` on ``tag_clk[0]``, ``bias_clk[0]`` and
+``gclk_lookup``. The run passes with the release 1.1 figures (13,401 core
+cycles, 9,214 responses in the window), and ``gclk_lookup`` ticks 12,617
+times, as in the release 1.1 activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clocked cycles
+     - Tag group
+     - Bias group
+   * - Core reset
+     - 21
+     - 21
+   * - Sweep writes
+     - 259
+     - 0
+   * - Request in L0 with a new set
+     - 10
+     - 10
+   * - Installs
+     - 7
+     - 7
+   * - Commit reads and invalidation writes
+     - 0
+     - 0
+   * - Total, of 12,617 ``gclk_lookup`` cycles
+     - 297
+     - 38
+
+Three of the sweep writes come at the start of the simulation, before reset
+is first asserted, and the other 256 follow it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - mW
+   * - Release 1.1 on the workload
+     - 144.66
+   * - Tag macros' clock pins, 297 of 12,617 cycles kept
+     - -9.89
+   * - Bias macros' clock pins, 38 of 12,617 cycles kept
+     - -10.10
+   * - Feed buffers removed
+     - -0.15
+   * - Eight gates
+     - +0.02
+   * - 18 held-set flops
+     - +0.02
+   * - 153 cone cells and 5 hold buffers
+     - +0.04
+   * - Estimate for release 1.2
+     - 124.60
+
+The new cells are taken from comparable cells of the same report. A gate
+counts as the internal power of the lookup regional gate
+(``ICGx5_ASAP7_75t_SL``, 2.65 uW while open in 94% of cycles, so an upper
+bound), plus 0.04 uW of leakage, plus its output net at the feed buffer's
+11.64 uW of switching scaled to its group's clocked share. A flop counts as
+the mean of the 969 flops of ``u_lookup`` (1.18 uW). A cone cell or hold
+buffer counts as the mean of the buffers and inverters outside the clock
+tree in the north-west quarter (0.23 uW), which is higher than the other
+logic cells' mean there (0.07 uW). The clock nets above the gates are taken
+as unchanged.
+
+The power goal of release 1.2 is 125.60 mW, the estimate plus 1 mW, and
+never more than 127 mW.
+
+The saving rests on streams that stay in a set. When every request changes
+the set, both groups are clocked in every cycle with a request in L0, as in
+release 1.1, so nothing is saved and the new cells cost a little. The random
+run (seed 1) of the release 1.2 copy, whose addresses fall in a few entries,
+clocked the tag group in 2,780 and the bias group in 2,510 of its 5,044
+``gclk_lookup`` cycles.
+
+Pipeline model
+--------------
+
+The pipeline model (section Protocol models) holds the tag and bias outputs
+of each way and the two held sets, and applies the gate rule of this section
+at every core edge. A clocked group reads its set, a write returns the old
+word to the written way, and a group whose clock is stopped keeps its
+outputs. The decision and the commit's compare use these outputs, and two
+invariants require them to equal the tables at the request's set and at the
+commit's set, so every decision sees the tables' content.
+
+Both modelled entries are in one set. Reads of a third page move the outputs
+to a second set, which holds no modelled entry, so that a commit can read its
+set while the tags hold another (design review, row R15). A cover property
+requires that case to be reached. With the commit-read term left out
+(``GATE_COMMIT_READ`` false) the verifier stops on the compare invariant,
+and an install that keeps its held sets stops it on the decision invariant.
+``make model-case`` runs both and passes only when each fails.
+
+To stay within the time limit only page 0 is flipped, and page 1 keeps the
+host or device bias it starts with. The model leaves out the sweep, a core
+reset during traffic and scan shift, and starts after the sweep with both
+held sets clear. The second set's content is reduced to "no modelled entry".
+The timing of the gate enables and the power are not modelled.
+
 Rules settled in the second review
 ==================================
 
@@ -1184,12 +1547,15 @@ on any error, on an abnormal exit or on reaching the limit.
      - Two reads, two snoop entries, one set of two ways, two pages (each the
        only modelled page of its own entry, with one line), both refill
        records, one flip
-     - 3,162,526 states in 110 s, no error
+     - 3,162,526 states in 77 s, no error
    * - pipeline
      - Lookup stages and macro port, one core edge per step, with two pages
-       in one set of two ways, both refill records, one tracker entry, the
-       bubble requests and the commit sequence
-     - 1,104,172 states in 149 s, no error
+       in one set of two ways, a third page in a second set, the macro
+       outputs and held sets of release 1.2, both refill records, one
+       tracker entry (page 0 only), the bubble requests and the commit
+       sequence
+     - 751,252 states in 79 s, no error (1,104,172 states before release
+       1.2)
 
 The message model checks ownership (no read takes the device path while the
 host may hold a modified copy, and device bias in the cache outside a flip

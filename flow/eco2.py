@@ -257,7 +257,8 @@ for bit in sorted(leaves):
 # An inverter of a leaf that the database already has is taken with its buffered output.
 for cell_name in list(cone):
     cell = new_cells[cell_name]
-    if not cell["type"].startswith("INV") or cell["connections"]["A"][0] not in leaf_net:
+    if not cell["type"].startswith("INV") or cell["connections"]["A"][0] not in leaves \
+            or cell["connections"]["A"][0] in flop_bits:
         continue
     leaf = cell["connections"]["A"][0]
     inverted = []
@@ -336,15 +337,17 @@ for name in new_flops:
 
 # CLOCK GATES
 # A gate takes its feed buffer's input and output nets and its place.
+# Each gate is placed at the widest size tried, so that any later size fits its place.
 gate_insts = {}
 sizes = os.environ["ECO_GATE_SIZES"].split()
+widest = max(sizes, key=lambda size: master_of(size).getWidth())
 for name, (macro, feed) in gate_macro.items():
     clock_in = feed.findITerm("A").getNet()
     clock_out = feed.findITerm("Y").getNet()
     location = feed.getLocation()
     removed_cells.append((feed.getName(), feed.getMaster().getName()))
     odb.dbInst_destroy(feed)
-    inst = odb.dbInst_create(block, master_of(sizes[0]), db_name(name))
+    inst = odb.dbInst_create(block, master_of(widest), db_name(name))
     inst.findITerm("CLK").connect(clock_in)
     inst.findITerm("GCLK").connect(clock_out)
     enable = net_for(new_cells[name]["connections"]["ENA"][0])
@@ -462,6 +465,53 @@ for name, inst in gate_insts.items():
             best = (size, value)
     inst.swapMaster(master_of(best[0]))
     say(f"gate {name} sized {best[0]}: arrival {best[1]:.1f} ps, {best[1] - arrival_before[name]:+.1f} ps from release 1.1")
+
+# HOLD AT THE MACRO PINS
+# A gate that arrives later than its buffer did eats into hold at its macro's inputs. A
+# pin left with less than the margin gets a buffer in front of it, placed beside the
+# driver so that the macro's pin channel is left alone.
+hold_margin = float(os.environ.get("ECO_HOLD_MARGIN", "3"))
+hold_master = master_of(os.environ.get("ECO_HOLD_BUFFER", "BUFx2_ASAP7_75t_L"))
+run("estimate_parasitics -placement")
+hold_fixes = []
+for name, (macro, feed) in gate_macro.items():
+    worst = None
+    for iterm in macro.getITerms():
+        if iterm.getIoType() != "INPUT" or iterm.getNet() is None or iterm.getSigType() in ("POWER", "GROUND", "CLOCK") \
+                or iterm.getMTerm().getName() == "clk":
+            continue
+        pin = f"{macro.getName()}/{iterm.getMTerm().getName()}"
+        slack = float(run(f"get_property [get_pins {{{pin}}}] slack_min"))
+        if worst is None or slack < worst[1]:
+            worst = (pin, slack)
+        if slack < hold_margin:
+            hold_fixes.append((iterm, slack))
+    say(f"hold at {macro.getName()}: worst {worst[1]:.1f} ps at {worst[0]}")
+for iterm, slack in hold_fixes:
+    net = iterm.getNet()
+    driver = driver_of(net)
+    buffer = odb.dbInst_create(block, hold_master, f"eco2_hold_{len(added_cells)}")
+    out = odb.dbNet_create(block, f"eco2_hold_net_{len(added_cells)}")
+    iterm.disconnect()
+    iterm.connect(out)
+    buffer.findITerm("A").connect(net)
+    buffer.findITerm("Y").connect(out)
+    x, y = centre(driver.getInst()) if driver is not None else centre(iterm.getInst())
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
+    added_cells.append(buffer)
+    touched_nets.update({net.getName(), out.getName()})
+    say(f"hold buffer {buffer.getName()} on {iterm.getInst().getName()}/{iterm.getMTerm().getName()} ({slack:.1f} ps)")
+if hold_fixes:
+    for inst in block.getInsts():
+        if inst.getPlacementStatus() in ("PLACED", "FIRM", "SUGGESTED") and inst.getName() not in {i.getName() for i in added_cells[-len(hold_fixes):]}:
+            status.setdefault(inst.getName(), inst.getPlacementStatus())
+            inst.setPlacementStatus("LOCKED")
+    run("detailed_placement")
+    for inst in block.getInsts():
+        if inst.getName() in status:
+            inst.setPlacementStatus(status[inst.getName()])
+say(f"hold buffers {len(hold_fixes)}")
 
 # ROUTE
 # The touched nets lose their wires and are routed again, clock nets among them.

@@ -20,6 +20,9 @@ BENCH_FILES   := $(call bench_path,$(or $(call design_field,["bench"]["files"]),
 # A copy without its own models/ folder takes the macro models of this tree, which no ECO changes
 BENCH_MODELS  := $(patsubst ./%,%,$(or $(wildcard $(BENCH_SOURCE)/models/*.v),$(wildcard models/*.v)))
 BENCH_PROBE   := $(call bench_path,tb/hdmr_probe.sv)
+# The gate probe reads the lookup macro clock gates, so it is bound only where they exist
+BENCH_GATES   := $(shell grep -l g_macro_gate $(BENCH_SOURCE)/rtl/lookup.v 2>/dev/null)
+BENCH_PROBES  ?= $(BENCH_PROBE) $(if $(BENCH_GATES),$(call bench_path,tb/hdmr_gate_probe.sv))
 BENCH_BIN     := $(BENCH_DIR)/obj/Vhdmr_tb
 BENCH_ICG     := $(BENCH_DIR)/icg_model.v
 
@@ -30,7 +33,7 @@ BENCH_RUNS_DEFAULT := +test=workload +test=hostmix +test=flips +test=apb +test=b
 BENCH_RUNS_READ    := import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))
 BENCH_DESIGN_OWN   := $(filter design.json ./design.json,$(BENCH_DESIGN))
 
-.PHONY: bench bench-build bench-run bench-clean bench-probe bench-probe-copy bench-probe-both
+.PHONY: bench bench-build bench-run bench-clean bench-probe bench-probe-copy bench-probe-both bench-commit bench-gate-cases
 
 bench: bench-build
 	@python3 -c '$(BENCH_RUNS_READ)' '$(BENCH_DESIGN)' 2>/dev/null > $(BENCH_DIR)/runs.txt; \
@@ -44,9 +47,9 @@ bench: bench-build
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(BENCH_DIR)/$$name.log; then \
+	  if [ "$$(grep -v '^- \|^PROBE ' $(BENCH_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(BENCH_DIR)/$$name.log; then \
 	    result=PASS; else result=FAIL; status=1; fi; \
-	  printf '%-24s %s %6.2f s %s\n' "$$name" $$result $$seconds "$$(grep '^FIGURE \(device\|accept\)' $(BENCH_DIR)/$$name.log | paste -sd ' ' -)"; \
+	  printf '%-24s %s %6.2f s %s\n' "$$name" $$result $$seconds "$$(grep '^FIGURE \(device\|accept\)\|^PROBE gate_ticks' $(BENCH_DIR)/$$name.log | paste -sd ' ' -)"; \
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$status
 
@@ -58,8 +61,11 @@ bench-build: $(BENCH_BIN)
 # is on lnk_rsp four core cycles later when the channel is free, and that the dispatch
 # skid queue never overflows. The sign-off bench may read no internal signal, so the probe
 # runs only here.
+# Sources with the lookup macro clock gates also get tb/hdmr_gate_probe.sv, which checks
+# every macro clock tick against the rule table of the held sets and every held output
+# that a lookup uses against the macro contents. Its PROBE lines are not part of the verdict.
 bench-probe:
-	$(MAKE) -f mk/bench.mk bench BENCH_DIR=$(BENCH_DIR)/probe BENCH_FILES="$(BENCH_FILES) $(BENCH_PROBE)"
+	$(MAKE) -f mk/bench.mk bench BENCH_DIR=$(BENCH_DIR)/probe BENCH_FILES="$(BENCH_FILES) $(BENCH_PROBES)"
 
 # PATCHED COPY
 # A folder holding a patched copy of rtl/ and tb/, and models/ if they differ, with a
@@ -81,6 +87,39 @@ bench-probe-both:
 	$(MAKE) -f mk/bench.mk bench-probe || status=1; \
 	echo "probe on the copy in $(BENCH_COPY)"; \
 	$(MAKE) -f mk/bench.mk bench-probe-copy || status=1; \
+	exit $$status
+
+# COMMIT BENCH
+# A directed bench with its own top. A request to one set is the last lookup before the
+# commit of an entry in another set, and the committed page must then go to the host.
+BENCH_COMMIT     := $(call bench_path,tb/hdmr_commit_tb.sv)
+BENCH_COMMIT_BIN := $(BENCH_DIR)/commit/Vhdmr_commit_tb
+
+bench-commit: $(BENCH_COMMIT_BIN)
+	@start=$$(date +%s.%N); \
+	$(BENCH_COMMIT_BIN) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/commit/commit.log 2>&1; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	if [ "$$(grep -v '^- ' $(BENCH_DIR)/commit/commit.log | tail -n 1)" = "BENCH PASS" ] && \
+	   ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(BENCH_DIR)/commit/commit.log; then \
+	  result=PASS; else result=FAIL; fi; \
+	printf '%-24s %s %6.2f s\n' commit $$result $$seconds; \
+	if [ $$result = FAIL ]; then grep '^ERROR' $(BENCH_DIR)/commit/commit.log | head -n 5; exit 1; fi
+
+$(BENCH_COMMIT_BIN): $(BENCH_RTL) $(BENCH_COMMIT) $(wildcard $(BENCH_SOURCE)/tb/*.sv) $(BENCH_MODELS) $(BENCH_ICG)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(BENCH_JOBS) \
+	  --top-module hdmr_commit_tb -Mdir $(@D) -o Vhdmr_commit_tb -I$(BENCH_SOURCE) \
+	  $(BENCH_MODELS) $(BENCH_ICG) $(BENCH_RTL) $(BENCH_COMMIT) > $(@D)/build.log 2>&1 \
+	  || (tail -n 40 $(@D)/build.log; exit 1)
+
+# GATE CASES
+# Each case builds the release 1.2 copy with one fault in the lookup macro clock gating and
+# passes only when its check fails on it: the gate probe on an install that keeps the bias
+# held set, the commit bench on a tag gate without the commit read.
+bench-gate-cases:
+	@status=0; \
+	sh tests/cases/gate_install_keeps_held.sh $(BENCH_DIR)/gate_install_keeps_held || status=1; \
+	sh tests/cases/gate_no_commit_read.sh $(BENCH_DIR)/gate_no_commit_read || status=1; \
 	exit $$status
 
 bench-run: $(BENCH_BIN)

@@ -7,7 +7,7 @@ MODEL_BUILD := build/model
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 
-.PHONY: model
+.PHONY: model model-case
 
 model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%)
 	@for name in $(MODEL_NAMES); do \
@@ -28,3 +28,10 @@ $(MODEL_BUILD)/%.c: model/%.m
 
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	gcc -O2 -mcx16 -std=c11 -o $@ $< -lpthread
+
+# The cases copy the pipeline model with the commit's set read left out of the tag
+# clock enable, or with an install that keeps both held sets, and pass only when the
+# verifier then stops on the invariant that covers the fault.
+model-case:
+	sh tests/cases/model_no_commit_read.sh $(MODEL_BUILD)/cases/no_commit_read
+	sh tests/cases/model_install_keeps_held.sh $(MODEL_BUILD)/cases/install_keeps_held

@@ -13,8 +13,9 @@ VIEW_CORNER_CASE_DIR ?= $(BUILD_DIR)/cases/views_slow_fast
 
 .PHONY: views check-views check-views-case
 
-# Release 1.1's views come from the ECO's database, in a folder of their own (mk/eco1/eco1.mk).
-views: $(HANDOFF) eco1-views
+# The views of releases 1.1 and 1.2 come from each ECO's database, in a folder of their own
+# (mk/eco1/eco1.mk, mk/eco2/eco2.mk).
+views: $(HANDOFF) eco1-views eco2-views
 
 $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
 

@@ -1,23 +1,34 @@
 -- SIZES
 -- Two pages, each the only modelled page of its own bias entry, both
--- entries in the one modelled set of two ways, and one flip tracker entry.
+-- entries in one set of two ways, and one flip tracker entry. Reads of a
+-- third page only move the macro outputs to another set, which holds no
+-- modelled entry.
+-- Only page 0 is flipped, and page 1 keeps the bias it starts with, host or
+-- device. With both pages flipped the held sets make the state space too
+-- large for the liveness proof within the time limit.
 -- One rule firing of "cycle" is one core clock edge. Memory and software
 -- act between edges.
 const
   PAGES : 2;
+  OTHER : PAGES;               -- page whose entry is in the other set
+  FLIPPED : 0;
   WAYS : 2;
 
   -- The planned design is RELEASE_DELAY 2, FLIP_IN_L1 false,
-  -- RECORD_TO_INSTALL true and INVALIDATE_ALL true.
+  -- RECORD_TO_INSTALL true, INVALIDATE_ALL true and GATE_COMMIT_READ true.
   RELEASE_DELAY : 2;           -- edges from the invalidation write edge to the release edge, -1 to 2
   FLIP_IN_L1 : false;          -- tracker compared in the decision cycle instead of in L0
   RECORD_TO_INSTALL : true;    -- false frees a refill record when its return arrives
   INVALIDATE_ALL : true;       -- false invalidates only the first matching way
+  GATE_COMMIT_READ : true;     -- false leaves the commit's set read out of the tag clock enable
 
 type
   Page : 0..PAGES-1;
+  ReadPage : 0..OTHER;
   WayId : 0..WAYS-1;
   Choice : 0..PAGES;           -- PAGES means none
+  RequestChoice : 0..OTHER+1;  -- OTHER+1 means none
+  SetName : enum { PAGE_SET, OTHER_SET };
   Bias : enum { HOST, DEVICE };
   RefillKind : enum { DEMAND, PREFETCH };
   RefillPhase : enum { FREE, MEMORY, SERVED, HELD };
@@ -28,10 +39,14 @@ type
   Command : enum { NO_COMMAND, START, COMMIT };
   Count : 0..2;
 
-  Way : record
+  Tag : record
     valid : boolean;
     entry : Page;
-    bias : Bias;
+  end;
+
+  HeldSet : record
+    valid : boolean;
+    set : SetName;
   end;
 
   Refill : record
@@ -52,24 +67,29 @@ type
 
   Stage0 : record
     valid : boolean;
-    page : Page;
+    page : ReadPage;
   end;
 
   Stage1 : record
     valid : boolean;
     page : Page;
-    hit : boolean;
-    device : boolean;          -- a hit way holds device bias
     flip : boolean;            -- tracker match registered from L0
     own : boolean;             -- host could hold a modified copy when the read was in L0
   end;
 
 var
   -- LOOKUP TABLES
-  ways : array [WayId] of Way;
+  tags : array [WayId] of Tag;
+  biases : array [WayId] of Bias;
   refills : array [RefillKind] of Refill;
   installs : array [RefillKind] of Install;
   trackerLive : boolean;
+
+  -- MACRO OUTPUTS
+  tagOut : array [WayId] of Tag;
+  biasOut : array [WayId] of Bias;
+  tagHeld : HeldSet;
+  biasHeld : HeldSet;
 
   -- PIPELINE
   l0 : Stage0;
@@ -90,14 +110,79 @@ var
   table : array [Page] of Bias;
 
 -- FUNCTIONS
+function setOf(p : ReadPage) : SetName;
+begin
+  return p = OTHER ? OTHER_SET : PAGE_SET;
+end;
+
 function present(p : Page) : boolean;
 begin
-  return exists w : WayId do ways[w].valid & ways[w].entry = p endexists;
+  return exists w : WayId do tags[w].valid & tags[w].entry = p endexists;
 end;
 
 function outstanding(p : Page) : boolean;
 begin
   return exists k : RefillKind do refills[k].phase != FREE & refills[k].entry = p endexists;
+end;
+
+-- Macro outputs compared with the set of the modelled entries. An undefined
+-- output never matches.
+function tagsShown() : boolean;
+begin
+  return forall w : WayId do
+    !isundefined(tagOut[w].valid)
+    & tagOut[w].valid = tags[w].valid
+    & (tags[w].valid -> (!isundefined(tagOut[w].entry) & tagOut[w].entry = tags[w].entry))
+  endforall;
+end;
+
+function biasesShown() : boolean;
+begin
+  return forall w : WayId do
+    tags[w].valid -> (!isundefined(biasOut[w]) & biasOut[w] = biases[w])
+  endforall;
+end;
+
+-- The other set holds no modelled entry, so its tags read as invalid.
+procedure readTags(s : SetName);
+begin
+  if s = PAGE_SET then
+    tagOut := tags;
+  else
+    undefine tagOut;
+    for w : WayId do
+      tagOut[w].valid := false;
+    endfor;
+  endif;
+  tagHeld.valid := true;
+  tagHeld.set := s;
+end;
+
+procedure readBiases(s : SetName);
+begin
+  if s = PAGE_SET then
+    biasOut := biases;
+  else
+    undefine biasOut;
+  endif;
+  biasHeld.valid := true;
+  biasHeld.set := s;
+end;
+
+-- A group without a held set is read again before any use, so its outputs
+-- are dropped to keep the state space small.
+procedure clearTags();
+begin
+  undefine tagHeld;
+  tagHeld.valid := false;
+  undefine tagOut;
+end;
+
+procedure clearBiases();
+begin
+  undefine biasHeld;
+  biasHeld.valid := false;
+  undefine biasOut;
 end;
 
 function tracks(p : Page) : boolean;
@@ -154,9 +239,9 @@ end;
 -- request: page entering L0 at this edge. arrival: refill return seen in
 -- this cycle. prefetch: entry of a prefetch started in this cycle. book:
 -- port user booked in this cycle. victim: way an install writes.
-ruleset request : Choice; arrival : 0..2; prefetch : Choice; book : PortOp; victim : WayId do
+ruleset request : RequestChoice; arrival : 0..2; prefetch : Choice; book : PortOp; victim : WayId do
   rule "cycle"
-    (request < PAGES -> portNext = IDLE)
+    (request <= OTHER -> portNext = IDLE)
     & (arrival < 2 -> (refills[arrival = 0 ? DEMAND : PREFETCH].phase = SERVED
                        & installs[arrival = 0 ? DEMAND : PREFETCH].phase = NONE))
     & (book = COMMIT_WRITE -> commit = READING)
@@ -181,57 +266,56 @@ ruleset request : Choice; arrival : 0..2; prefetch : Choice; book : PortOp; vict
       entry : Page;
       word : Bias;
       absent : boolean;
+      portSet : SetName;
   begin
     -- Every right-hand side below reads the state before this edge. The
     -- statements are ordered so that no variable is read after it is written.
     assert !(l0.valid & portNow != IDLE) "L0 holds a read while the lookup macros are busy";
 
-    -- L1 decision
+    -- L1 decision on the macro outputs
+    hit := false;
+    device := false;
     if l1.valid then
+      for w : WayId do
+        if tagOut[w].valid & tagOut[w].entry = l1.page then
+          hit := true;
+          if biasOut[w] = DEVICE then
+            device := true;
+          endif;
+        endif;
+      endfor;
       if FLIP_IN_L1 then
         flipMatch := tracks(l1.page);
       else
         flipMatch := l1.flip;
       endif;
-      if l1.device & !flipMatch then
+      if device & !flipMatch then
         assert !l1.own "device path while the host may hold a modified copy";
       endif;
     endif;
 
-    -- L0 macro read and tracker compare
+    -- L0 tracker compare, other set reads end here
     undefine nextL1;
-    nextL1.valid := l0.valid;
-    if l0.valid then
-      hit := false;
-      device := false;
-      for w : WayId do
-        if ways[w].valid & ways[w].entry = l0.page then
-          hit := true;
-          if ways[w].bias = DEVICE then
-            device := true;
-          endif;
-        endif;
-      endfor;
+    nextL1.valid := l0.valid & l0.page != OTHER;
+    if nextL1.valid then
       nextL1.page := l0.page;
-      nextL1.hit := hit;
-      nextL1.device := device;
       nextL1.flip := tracks(l0.page);
       nextL1.own := hostMayOwn(l0.page);
     endif;
 
     -- admission, none while a port user is booked
     undefine nextL0;
-    nextL0.valid := request < PAGES;
-    if request < PAGES then
+    nextL0.valid := request <= OTHER;
+    if request <= OTHER then
       nextL0.page := request;
     endif;
 
-    -- commit compare on the data of its macro read
+    -- commit compare on the tag outputs of its set read
     undefine compared;
     if commit = COMPARE then
       first := true;
       for w : WayId do
-        compared[w] := ways[w].valid & ways[w].entry = flipPage & (INVALIDATE_ALL | first);
+        compared[w] := tagOut[w].valid & tagOut[w].entry = flipPage & (INVALIDATE_ALL | first);
         if compared[w] then
           first := false;
         endif;
@@ -258,7 +342,7 @@ ruleset request : Choice; arrival : 0..2; prefetch : Choice; book : PortOp; vict
 
     -- refill request from an L1 miss
     demandStarted := false;
-    if l1.valid & !l1.hit & refills[DEMAND].phase = FREE & !outstanding(l1.page) then
+    if l1.valid & !hit & refills[DEMAND].phase = FREE & !outstanding(l1.page) then
       startRefill(DEMAND, l1.page);
       demandStarted := true;
     endif;
@@ -268,8 +352,25 @@ ruleset request : Choice; arrival : 0..2; prefetch : Choice; book : PortOp; vict
       startRefill(PREFETCH, prefetch);
     endif;
 
-    -- macro write of this cycle
+    -- request read, each group clocked only when its held set differs
+    if l0.valid then
+      portSet := setOf(l0.page);
+      if !tagHeld.valid | tagHeld.set != portSet then
+        readTags(portSet);
+      endif;
+      if !biasHeld.valid | biasHeld.set != portSet then
+        readBiases(portSet);
+      endif;
+    endif;
+
+    -- macro operation of this cycle
+    -- A written way returns the old word of its set, and the other ways keep
+    -- their outputs.
     switch portNow
+    case COMMIT_READ:
+      if GATE_COMMIT_READ then
+        readTags(PAGE_SET);
+      endif;
     case INSTALL_DEMAND, INSTALL_PREFETCH:
       if portNow = INSTALL_DEMAND then
         kind := DEMAND;
@@ -288,21 +389,41 @@ ruleset request : Choice; arrival : 0..2; prefetch : Choice; book : PortOp; vict
         word := installs[kind].word;
         absent := installs[kind].absentAtStart;
       endif;
+      -- A stale return is dropped without an install, so neither group is clocked
       if !stale then
         assert !(absent & present(entry)) "second refill of an entry installs a duplicate";
-        ways[victim].valid := true;
-        ways[victim].entry := entry;
-        ways[victim].bias := word;
+        tagOut[victim] := tags[victim];
+        if isundefined(biases[victim]) then
+          undefine biasOut[victim];
+        else
+          biasOut[victim] := biases[victim];
+        endif;
+        tags[victim].valid := true;
+        tags[victim].entry := entry;
+        biases[victim] := word;
+        clearTags();
+        clearBiases();
       endif;
       undefine installs[kind];
       installs[kind].phase := NONE;
     case COMMIT_WRITE:
+      -- The bias macro keeps the word of an invalidated way. It is dropped
+      -- here as in the table, since only an install makes the way hit again
+      -- and that clears the bias held set.
       for w : WayId do
         if mask[w] then
-          undefine ways[w];
-          ways[w].valid := false;
+          tagOut[w] := tags[w];
+          undefine tags[w];
+          tags[w].valid := false;
+          undefine biases[w];
+          undefine biasOut[w];
         endif;
       endfor;
+      -- An invalidation that found no way writes nothing, so the tag clock
+      -- stays stopped and the held set stands.
+      if exists w : WayId do mask[w] endexists then
+        clearTags();
+      endif;
     else
     endswitch;
 
@@ -390,16 +511,14 @@ endruleset;
 
 -- SOFTWARE
 -- The new bias is written into the bias table before the commit is issued.
-ruleset p : Page do
-  rule "flip start"
-    software = NO_FLIP
-  ==>
-  begin
-    flipPage := p;
-    software := START_ISSUED;
-    command := START;
-  end;
-endruleset;
+rule "flip start"
+  software = NO_FLIP
+==>
+begin
+  flipPage := FLIPPED;
+  software := START_ISSUED;
+  command := START;
+end;
 
 rule "software writes new bias"
   software = STARTED
@@ -422,9 +541,12 @@ begin
 end;
 
 -- INITIAL STATE
+-- After the sweep every tag is invalid and neither group holds a set.
+ruleset fixed : Bias do
 startstate
 begin
-  undefine ways;
+  undefine tags;
+  undefine biases;
   undefine refills;
   undefine installs;
   undefine l0;
@@ -434,8 +556,10 @@ begin
   undefine released;
   undefine flipPage;
   for w : WayId do
-    ways[w].valid := false;
+    tags[w].valid := false;
   endfor;
+  clearTags();
+  clearBiases();
   for k : RefillKind do
     refills[k].phase := FREE;
     installs[k].phase := NONE;
@@ -449,10 +573,21 @@ begin
   command := NO_COMMAND;
   software := NO_FLIP;
   table[0] := DEVICE;
-  table[1] := HOST;
+  table[1] := fixed;
 end;
+endruleset;
 
 -- PROPERTIES
+invariant "decision sees the tag and bias tables"
+  l1.valid -> (tagsShown() & biasesShown());
+
+invariant "commit compare sees the tag table"
+  commit = COMPARE -> tagsShown();
+
+-- Design review, row R15, with the flipped page still cached
+cover "commit reads its set while the tags hold the other set"
+  portNow = COMMIT_READ & tagHeld.valid & tagHeld.set = OTHER_SET & present(flipPage);
+
 liveness "flip commands and refills complete"
   software = NO_FLIP
   & (forall k : RefillKind do refills[k].phase = FREE & installs[k].phase = NONE endforall);

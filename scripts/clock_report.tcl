@@ -63,7 +63,9 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 # CLOCK ARRIVALS
 # Latest arrival of each sink's active edge after its clock's port, in ps and with the
 # late derate. Registers and macro clock pins count, clock gates have no active edge of
-# their own.
+# their own. A macro behind a clock gate of its own (the lookup tag and bias macros from
+# release 1.2) still counts at its clock pin, so insertion and skew include the second
+# gate's delay.
 sta::worst_slack_cmd max
 set arrivals {}
 set unclocked {}
@@ -98,6 +100,17 @@ proc clock_source {iterm} {
   return ""
 }
 
+# A clock gate below a regional gate is passed through to the gate above it.
+proc region_source {iterm} {
+  set passed {}
+  set source [clock_source $iterm]
+  while {$source ne "" && ![dict exists $::gates $source] && [string match ICG* [[$source getMaster] getName]]} {
+    lappend passed $source
+    set source [clock_source [$source findITerm CLK]]
+  }
+  return [list $source $passed]
+}
+
 set clock_nets {}
 set regions {lookup track hostbuf landing merge}
 set gates {}
@@ -120,26 +133,36 @@ puts "ROOT clk_core [$core_root getName] ([[$core_root getMaster] getName])"
 
 set core_regions {}
 set stray {}
+set local_gates {}
+set below_local {}
 if {[dict exists $arrivals clk_core]} {
   foreach entry [dict get $arrivals clk_core] {
-    set source [clock_source [sta::sta_to_db_pin [lindex $entry 0]]]
+    lassign [region_source [sta::sta_to_db_pin [lindex $entry 0]]] source passed
     if {[dict exists $gates $source]} {
-      dict lappend core_regions [dict get $gates $source] $entry
+      set region [dict get $gates $source]
     } elseif {$source eq $core_root} {
-      dict lappend core_regions free $entry
+      set region free
     } else {
       lappend stray [get_full_name [lindex $entry 0]]
+      continue
     }
+    dict lappend core_regions $region $entry
+    foreach gate $passed { dict lappend local_gates $gate $region }
+    if {[llength $passed]} { dict set below_local [lindex $entry 0] 1 }
   }
 }
 result [expr {[llength $stray] == 0}] core_regions \
   "[llength $stray] clk_core sinks reach neither a regional gate nor the root mux [lrange $stray 0 3]"
+dict for {gate found} $local_gates {
+  puts [format "GATE %s (%s) region %s sinks %d" [$gate getName] [[$gate getMaster] getName] \
+    [join [lsort -unique $found] ,] [llength $found]]
+}
 
 # CLOCK NET PARASITICS
 # A SPEF written for another database leaves clock nets without parasitics, and is refused.
 if {$extracted} {
   dict for {clock entries} $arrivals {
-    foreach entry $entries { clock_source [sta::sta_to_db_pin [lindex $entry 0]] }
+    foreach entry $entries { region_source [sta::sta_to_db_pin [lindex $entry 0]] }
   }
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -161,6 +184,76 @@ if {$extracted} {
   }
   result [expr {[llength $bare] == 0}] parasitics \
     "[llength $bare] of [dict size $clock_nets] clock nets without parasitics in $spef [lrange $bare 0 3]"
+}
+
+# LOOKUP MACRO CLOCK PINS
+# Latest rise at each tag and bias macro clock pin after the clk_core port. The reference
+# run writes its arrivals and stops there, and a later run prints them beside its own.
+set macro_pins {}
+foreach kind {tag bias} {
+  for {set way 0} {$way < 4} {incr way} { lappend macro_pins u_lookup.u_$kind$way.u_macro/clk }
+}
+set macro_arrivals {}
+set unmeasured {}
+foreach name $macro_pins {
+  set pin [lindex [get_pins -quiet $name] 0]
+  set latest {}
+  if {$pin ne ""} {
+    dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+      if {[lindex $key 0] ne "clk_core" || [lindex $key 2] ne "rise"} continue
+      if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+  }
+  if {$latest eq ""} {
+    lappend unmeasured $name
+    continue
+  }
+  set gate [clock_source [sta::sta_to_db_pin $pin]]
+  set gate [expr {$gate eq "" ? {none none} : [list [$gate getName] [[$gate getMaster] getName]]}]
+  dict set macro_arrivals $name [list [expr {$latest * 1e12}] {*}$gate]
+}
+result [expr {[llength $unmeasured] == 0}] lookup_macros \
+  "[dict size $macro_arrivals] of [llength $macro_pins] clock pins reached by a clk_core rise [lrange $unmeasured 0 3]"
+
+# A reference file is written only by a clean reference run, so a missing or short one
+# means that the reference was not measured.
+set reference {}
+set reference_file [expr {[info exists ::env(MEASURE_REFERENCE_ARRIVALS)] ? $::env(MEASURE_REFERENCE_ARRIVALS) : ""}]
+if {$reference_file ne ""} {
+  if {[file isfile $reference_file]} {
+    set channel [open $reference_file]
+    foreach line [split [read $channel] "\n"] {
+      if {[llength $line] == 2} { dict set reference {*}$line }
+    }
+    close $channel
+  }
+  set absent {}
+  foreach name $macro_pins {
+    if {![dict exists $reference $name]} { lappend absent $name }
+  }
+  result [expr {[dict size $reference] && ![llength $absent]}] reference \
+    "[dict size $reference] arrivals in '$reference_file', [llength $absent] clock pins without one [lrange $absent 0 3]"
+}
+
+dict for {name values} $macro_arrivals {
+  lassign $values time gate master
+  if {[dict exists $reference $name]} {
+    set before [dict get $reference $name]
+    puts [format "MACRO %-28s rise_ps %6.1f reference_ps %6.1f change_ps %+6.1f gate %s (%s)" \
+      $name $time $before [expr {$time - $before}] $gate $master]
+  } else {
+    puts [format "MACRO %-28s rise_ps %6.1f gate %s (%s)" $name $time $gate $master]
+  }
+}
+
+if {[info exists ::env(MEASURE_WRITE_ARRIVALS)] && $::env(MEASURE_WRITE_ARRIVALS) ne ""} {
+  if {!$failures} {
+    set channel [open $::env(MEASURE_WRITE_ARRIVALS) w]
+    dict for {name values} $macro_arrivals { puts $channel [format "%s %.3f" $name [lindex $values 0]] }
+    close $channel
+    puts "REFERENCE arrivals written to $::env(MEASURE_WRITE_ARRIVALS)"
+  }
+  finish
 }
 
 # INSERTION AND SKEW
@@ -201,13 +294,21 @@ dict for {name entries} $groups {
 }
 
 # GATED SHARE
-# Core flops are the registers on clk_core, SRAMs left out.
+# Core flops are the registers on clk_core, SRAMs left out. A macro gate therefore changes
+# neither count, while the held-set flops on the lookup leaves count as gated.
 set gated 0
 set flops 0
+set local_macros 0
+set local_flops 0
 dict for {region entries} $core_regions {
   foreach entry $entries {
-    if {[[[sta::sta_to_db_inst [[lindex $entry 0] instance]] getMaster] isBlock]} continue
+    set below [dict exists $below_local [lindex $entry 0]]
+    if {[[[sta::sta_to_db_inst [[lindex $entry 0] instance]] getMaster] isBlock]} {
+      incr local_macros $below
+      continue
+    }
     incr flops
+    incr local_flops $below
     if {$region ne "free"} { incr gated }
   }
 }
@@ -215,6 +316,7 @@ if {$flops} {
   set gated_share [expr {100.0 * $gated / $flops}]
   puts [format "FIGURE gated_share_pct %.1f" $gated_share]
   puts "GATED $gated of $flops core flops behind a regional gate"
+  puts "LOCAL [dict size $local_gates] gates below the regional gates clock $local_macros macros and $local_flops core flops"
 } else {
   result 0 gated_share "no core flops"
 }

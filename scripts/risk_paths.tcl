@@ -232,8 +232,10 @@ if {$status} {
 # An exception covers an enable path when its -from names a startpoint of the enable
 # cone or that startpoint's clock, each -through names a pin, cell or net of the cone,
 # and its -to names the gate, its ENA pin or its clock. A missing part covers everything.
+# Flattening runs until the text stops changing, because a name with brackets (the macro
+# gates' g_macro_gate[0]) stays braced when only the word count is compared.
 proc flatten {words} {
-  while {[llength $words] != [llength [concat {*}$words]]} { set words [concat {*}$words] }
+  while {[set flat [concat {*}$words]] ne $words} { set words $flat }
   return $words
 }
 
@@ -263,15 +265,14 @@ proc clock_names {pin} {
   lmap clock [get_property $pin clocks] { get_name $clock }
 }
 
-# REGIONAL GATE ENABLES
+# GATE ENABLES
 # Every startpoint of an enable cone must reach its gate through the gate's own setup
 # check one core cycle after launch and its hold check at the launch edge, and no
 # exception may cover the cone.
-foreach region $regions {
-  set title "gate $region"
-  if {![dict exists $objects gate_$region]} continue
-  set pin [lindex [dict get $objects gate_$region] 0]
-  set gate [owner $pin]
+proc enable {label pin} {
+  set title "gate $label"
+  set cell [get_cells -of_objects $pin]
+  set gate [get_full_name $cell]
 
   set from {}
   set starts {}
@@ -290,10 +291,10 @@ foreach region $regions {
     if {[llength $net]} { dict set through net:[get_full_name $net] 1 }
   }
   set to [dict create pin:[get_full_name $pin] 1 cell:$gate 1]
-  foreach clock [clock_names [get_pins $gate/CLK]] { dict set to clock:$clock 1 }
+  foreach clock [clock_names [$cell find_pin CLK]] { dict set to clock:$clock 1 }
 
   set covering {}
-  foreach exception $exceptions {
+  foreach exception $::exceptions {
     lassign $exception command arguments
     if {[covers $arguments $from $through $to]} { lappend covering "$command [flatten $arguments]" }
   }
@@ -317,15 +318,32 @@ foreach region $regions {
   set end [worst {} $pin]
   if {$end eq ""} {
     fail $title "no constrained path to [get_full_name $pin]"
-    continue
+    return
   }
   set bare [unannotated_nets $end]
   if {[llength $bare]} { fail $title "drivers without parasitics on the worst path: [lrange $bare 0 3]" }
   puts [format "RISK gate %s enable slack_ps %.1f cycles %s startpoints %d exceptions %s worst %s" \
-    $region [get_property $end slack] [cycles $end] [dict size $starts] \
+    $label [get_property $end slack] [cycles $end] [dict size $starts] \
     [expr {[llength $covering] + [llength $odd] ? [llength $covering] + [llength $odd] : "none"}] \
     [get_full_name [get_property $end startpoint]]]
   foreach line [concat $covering $odd] { fail "$title exception" $line }
 }
+
+# The regional gates go by region, and every other clock gate, such as a lookup macro's
+# own gate, by its instance name.
+set regional {}
+foreach region $regions {
+  if {![dict exists $objects gate_$region]} continue
+  set pin [lindex [dict get $objects gate_$region] 0]
+  dict set regional [owner $pin] 1
+  enable $region $pin
+}
+
+set others {}
+foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+  if {![dict exists $regional [get_full_name $cell]]} { lappend others [list [get_full_name $cell] [$cell find_pin ENA]] }
+}
+puts "GATES [expr {[dict size $regional] + [llength $others]}] clock gates, [dict size $regional] regional"
+foreach entry [lsort -dictionary -index 0 $others] { enable {*}$entry }
 
 finish

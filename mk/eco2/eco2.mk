@@ -39,7 +39,7 @@ $(ECO2_SRC)/patched: $(ECO2_DIR)/sig/src.sig
 	@for patch in $(ECO2_PATCHES); do \
 	  echo "patch $$patch"; patch -p1 -d $(ECO2_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
 	sed -i 's|`include "tb/|`include "$(ECO2_SRC)/tb/|' $(ECO2_SRC)/tb/*.sv
-	sed 's|$(ECO2_SRC)/||' $(ECO2_DESIGN) > $(ECO2_SRC)/design.json
+	sed -e 's|$(ECO2_SRC)/||' -e 's|build/eco2/src/||' $(ECO2_DESIGN) > $(ECO2_SRC)/design.json
 	@touch $@
 
 $(ECO2_RTL): $(ECO2_SRC)/patched
@@ -58,8 +58,9 @@ eco2-synth: $(ECO2_DIR)/1_synth.v
 
 # EDIT AND ROUTE
 # The gate masters tried for each macro feed buffer, in the SLVT flavour of the regional
-# gates. The one nearest the buffer's arrival is kept.
-ECO2_GATE_SIZES ?= ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
+# gates. The one nearest the buffer's arrival is kept. In the first trial ICGx1 to ICGx3
+# arrived 23 to 91 ps late, so they are no longer tried.
+ECO2_GATE_SIZES ?= ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
 
 $(eval $(call eco2_signature,edit,$(ECO1_DIR)/6_final.odb $(ECO2_DIR)/1_synth.v flow/eco2.py $(ROUTE_SDC) mk/eco2/eco2.mk flow/config.mk,$(ECO2_GATE_SIZES) $(DROUTE_THREADS)))
 
@@ -93,3 +94,54 @@ $(ECO2_DIR)/6_final.gds: $(ECO2_DIR)/sig/gds.sig $(ECO2_KLAYOUT_TECH)
 	@mv $(@:.gds=.partial.gds) $@
 
 eco2: $(ECO2_DIR)/6_final.gds
+
+# HAND-OFF VIEWS OF RELEASE 1.2
+ECO2_VIEW_FLOW = INPUT_DB=$(ECO2_DIR)/6_final.odb INPUT_SPEF=$(ECO2_DIR)/6_final.spef
+ECO2_HANDOFF   = $(addprefix $(ECO2_VIEW_DIR)/$(DESIGN),.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
+
+$(ECO2_DIR)/$(DESIGN).lef: $(ECO2_DIR)/6_final.odb
+	$(call eco2_stage,7_lef,$(ECO2_VIEW_FLOW) SDC_FILE=$(ROUTE_SDC) VIEW_KIND=lef OUTPUT_VIEW=$@ $(OPENROAD) flow/views.tcl)
+
+$(ECO2_DIR)/$(DESIGN)_ss.lib: $(ECO2_DIR)/6_final.odb | $(CLOCK_LIB_FILES)
+	$(call eco2_stage,7_lib_ss,$(ECO2_VIEW_FLOW) SDC_FILE=$(ROUTE_SDC) LIB_FILES="$(LIB_FILES) $(CLOCK_LIB_FILES)" VIEW_KIND=lib \
+	  VIEW_NAME=$(DESIGN)_ss OUTPUT_VIEW=$@ $(OPENROAD) flow/views.tcl)
+
+$(ECO2_DIR)/$(DESIGN)_ff.lib: $(ECO2_DIR)/6_final.odb | $(FF_LIB_FILES) $(CLOCK_FF_LIB_FILES)
+	$(call eco2_stage,7_lib_ff,$(ECO2_VIEW_FLOW) SDC_FILE=$(ROUTE_SDC) LIB_FILES="$(FF_LIB_FILES) $(CLOCK_FF_LIB_FILES)" VIEW_KIND=lib \
+	  VIEW_NAME=$(DESIGN)_ff OUTPUT_VIEW=$@ $(OPENROAD) flow/views.tcl)
+
+$(ECO2_VIEW_DIR)/$(DESIGN)_func.sdc: $(ECO2_DIR)/6_final.odb $(FUNC_SDC) | $(LIB_FILES) $(FF_LIB_FILES) $(CLOCK_LIB_FILES) $(CLOCK_FF_LIB_FILES)
+	@mkdir -p $(@D)
+	$(call eco2_stage,7_sdc_func,$(ECO2_VIEW_FLOW) $(ROUTE_LIBS) SDC_FILE="$(FUNC_SDC)" VIEW_KIND=sdc OUTPUT_VIEW=$@ $(OPENROAD) flow/views.tcl)
+
+$(ECO2_VIEW_DIR)/$(DESIGN)_shift.sdc: $(ECO2_DIR)/6_final.odb $(SHIFT_SDC) | $(LIB_FILES) $(FF_LIB_FILES) $(CLOCK_LIB_FILES) $(CLOCK_FF_LIB_FILES)
+	@mkdir -p $(@D)
+	$(call eco2_stage,7_sdc_shift,$(ECO2_VIEW_FLOW) $(ROUTE_LIBS) SDC_FILE="$(SHIFT_SDC)" VIEW_KIND=sdc OUTPUT_VIEW=$@ $(OPENROAD) flow/views.tcl)
+
+$(ECO2_VIEW_DIR)/$(DESIGN).gds: $(ECO2_DIR)/6_final.gds
+$(ECO2_VIEW_DIR)/$(DESIGN).v: $(ECO2_DIR)/6_final.v
+$(ECO2_VIEW_DIR)/$(DESIGN).spef: $(ECO2_DIR)/6_final.spef
+$(ECO2_VIEW_DIR)/$(DESIGN).lef: $(ECO2_DIR)/$(DESIGN).lef
+$(ECO2_VIEW_DIR)/$(DESIGN)_ss.lib: $(ECO2_DIR)/$(DESIGN)_ss.lib
+$(ECO2_VIEW_DIR)/$(DESIGN)_ff.lib: $(ECO2_DIR)/$(DESIGN)_ff.lib
+
+$(filter-out %.sdc,$(ECO2_HANDOFF)):
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: eco2-views eco2-check-views eco2-own-checks
+
+eco2-views: $(ECO2_HANDOFF)
+
+# OWN CHECKS OF RELEASE 1.2
+# The release 1.0 checks on the release 1.2 database, netlist, views and patched RTL, with
+# the release 1.1 database as the reference of the macro clock-pin arrivals.
+eco2-own-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO2_DIR)/6_final.v CHECK_DIR=$(ECO2_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory check-xprop XPROP_RTL="$(ECO2_RTL)" CHECK_DIR=$(ECO2_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory check-clocks MEASURE_DB=$(ECO2_DIR)/6_final.odb MEASURE_SPEF=$(ECO2_DIR)/6_final.spef \
+	  MEASURE_REFERENCE_DB=$(ECO1_DIR)/6_final.odb MEASURE_REFERENCE_SPEF=$(ECO1_DIR)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory risk-paths RISK_DB=$(ECO2_DIR)/6_final.odb RISK_SPEF=$(ECO2_DIR)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory check-views VIEW_DIR=$(ECO2_VIEW_DIR) VIEW_CHECK_LOG=$(ECO2_LOG)/check_views.log || status=1; \
+	exit $$status
