@@ -6,7 +6,7 @@
 # database by name. New cells are placed with every other cell locked, and only the nets
 # whose pins changed are routed again.
 #
-# Environment: INPUT_DB, ECO_NETLIST_JSON, ECO_DIR, SDC_FILE, LIB_FILES, FF_LIB_FILES,
+# Environment: INPUT_DB, ECO_REFERENCE_SPEF, ECO_NETLIST_JSON, ECO_DIR, SDC_FILE, LIB_FILES, FF_LIB_FILES,
 # MACRO_LIBS, PLATFORM_DIR, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, ECO_THREADS, OUTPUT_DB,
 # and ECO_GATE_SIZES (the clock gate masters tried for each feed buffer).
 import json
@@ -149,16 +149,36 @@ for name in new_gates:
     gate_macro[name] = (macro, feed)
     say(f"gate {name}: macro {macro.getName()}, feed buffer {feed.getName()} {feed.getMaster().getName()}")
 
-# ARRIVAL BEFORE
+# ARRIVAL AND HOLD BEFORE
 # Placement parasitics on both sides, so that the gate is compared with the buffer it
-# replaces by the same estimate.
-run("estimate_parasitics -placement")
-
-
+# replaces by the same estimate. The estimate puts some macro input pins below zero hold
+# where the release 1.1 extraction gives them +11 ps or more, so hold is judged from the
+# extracted slack plus the change of the estimate.
 def arrival(pin):
     return float(run(f"get_property [get_pins {{{pin}}}] arrival_max_rise"))
 
 
+def hold_slack(pin):
+    return float(run(f"get_property [get_pins {{{pin}}}] slack_min"))
+
+
+def macro_inputs(macro):
+    return [f"{macro.getName()}/{iterm.getMTerm().getName()}" for iterm in macro.getITerms()
+            if iterm.getIoType() == "INPUT" and iterm.getNet() is not None
+            and iterm.getSigType() not in ("POWER", "GROUND", "CLOCK") and iterm.getMTerm().getName() != "clk"]
+
+
+spef = os.environ["ECO_REFERENCE_SPEF"]
+run(f"read_spef -corner ss {spef}")
+run(f"read_spef -corner ff {spef}")
+hold_extracted = {}
+for name, (macro, feed) in gate_macro.items():
+    for pin in macro_inputs(macro):
+        hold_extracted[pin] = hold_slack(pin)
+    worst = min(macro_inputs(macro), key=lambda pin: hold_extracted[pin])
+    say(f"hold at {macro.getName()} in release 1.1, extracted: worst {hold_extracted[worst]:.1f} ps at {worst}")
+run("estimate_parasitics -placement")
+hold_estimated = {pin: hold_slack(pin) for pin in hold_extracted}
 arrival_before = {}
 for name, (macro, feed) in gate_macro.items():
     arrival_before[name] = arrival(f"{macro.getName()}/clk")
@@ -476,17 +496,13 @@ run("estimate_parasitics -placement")
 hold_fixes = []
 for name, (macro, feed) in gate_macro.items():
     worst = None
-    for iterm in macro.getITerms():
-        if iterm.getIoType() != "INPUT" or iterm.getNet() is None or iterm.getSigType() in ("POWER", "GROUND", "CLOCK") \
-                or iterm.getMTerm().getName() == "clk":
-            continue
-        pin = f"{macro.getName()}/{iterm.getMTerm().getName()}"
-        slack = float(run(f"get_property [get_pins {{{pin}}}] slack_min"))
+    for pin in macro_inputs(macro):
+        slack = hold_extracted[pin] + hold_slack(pin) - hold_estimated[pin]
         if worst is None or slack < worst[1]:
             worst = (pin, slack)
         if slack < hold_margin:
-            hold_fixes.append((iterm, slack))
-    say(f"hold at {macro.getName()}: worst {worst[1]:.1f} ps at {worst[0]}")
+            hold_fixes.append((macro.findITerm(pin.split("/")[-1]), slack))
+    say(f"hold at {macro.getName()}: worst {worst[1]:.1f} ps at {worst[0]}, extracted release 1.1 slack plus the change of the estimate")
 for iterm, slack in hold_fixes:
     net = iterm.getNet()
     driver = driver_of(net)

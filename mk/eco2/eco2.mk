@@ -62,10 +62,10 @@ eco2-synth: $(ECO2_DIR)/1_synth.v
 # arrived 23 to 91 ps late, so they are no longer tried.
 ECO2_GATE_SIZES ?= ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
 
-$(eval $(call eco2_signature,edit,$(ECO1_DIR)/6_final.odb $(ECO2_DIR)/1_synth.v flow/eco2.py $(ROUTE_SDC) mk/eco2/eco2.mk flow/config.mk,$(ECO2_GATE_SIZES) $(DROUTE_THREADS)))
+$(eval $(call eco2_signature,edit,$(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final.spef $(ECO2_DIR)/1_synth.v flow/eco2.py $(ROUTE_SDC) mk/eco2/eco2.mk flow/config.mk,$(ECO2_GATE_SIZES) $(DROUTE_THREADS)))
 
 $(ECO2_DIR)/5_eco2.odb: $(ECO2_DIR)/sig/edit.sig | $(LIB_FILES) $(FF_LIB_FILES) $(CLOCK_LIB_FILES) $(CLOCK_FF_LIB_FILES)
-	$(call eco2_stage,5_eco2,$(ROUTE_LIBS) INPUT_DB=$(ECO1_DIR)/6_final.odb ECO_NETLIST_JSON=$(ECO2_DIR)/1_synth.json \
+	$(call eco2_stage,5_eco2,$(ROUTE_LIBS) INPUT_DB=$(ECO1_DIR)/6_final.odb ECO_REFERENCE_SPEF=$(ECO1_DIR)/6_final.spef ECO_NETLIST_JSON=$(ECO2_DIR)/1_synth.json \
 	  ECO_GATE_SIZES="$(ECO2_GATE_SIZES)" ECO_DIR=$(ECO2_DIR)/eco SDC_FILE=$(ROUTE_SDC) ECO_THREADS=$(DROUTE_THREADS) \
 	  OUTPUT_DB=$@.partial openroad -python -no_splash -exit flow/eco2.py)
 	@mv $@.partial $@
