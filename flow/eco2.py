@@ -377,6 +377,26 @@ for name, (macro, feed) in gate_macro.items():
     added_cells.append(inst)
     gate_insts[name] = inst
 
+# ENABLE BUFFERS
+# Each group's enable runs from the cone to four gates up to about 100 um away. From the
+# copied cell alone it reached 344 ps of slew at SS against the 320 ps limit, so a buffer
+# placed with the cone drives each enable net.
+enable_master = master_of(os.environ.get("ECO_ENABLE_BUFFER", "BUFx8_ASAP7_75t_L"))
+for enable in sorted({inst.findITerm("ENA").getNet().getName() for inst in gate_insts.values()}):
+    net = block.findNet(enable)
+    buffer = odb.dbInst_create(block, enable_master, f"eco2_enable_buffer_{len(added_cells)}")
+    out = odb.dbNet_create(block, f"eco2_enable_net_{len(added_cells)}")
+    for inst in gate_insts.values():
+        iterm = inst.findITerm("ENA")
+        if iterm.getNet().getName() == enable:
+            iterm.disconnect()
+            iterm.connect(out)
+    buffer.findITerm("A").connect(net)
+    buffer.findITerm("Y").connect(out)
+    added_cells.append(buffer)
+    touched_nets.update({enable, out.getName()})
+    say(f"enable buffer {buffer.getName()} on {enable}")
+
 # PLACEMENT
 # The fill goes, every other cell is locked, and the new cells are legalized: logic and
 # flops around the cone centre, each gate at its feed buffer's place.
