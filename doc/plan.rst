@@ -1307,12 +1307,17 @@ A gate in place of a feed buffer moves the hold checks at its macro's
 its clock arrival and the buffer's. In the release 1.1 sign-off run the 396
 timed input pins of the lookup macros had at least +11.0 ps of hold slack at
 FF (``wd_in[18]`` of ``u_bias2``), 5 of them less than +15 ps and 38 less
-than +20 ps. Each gate is sized so that its clock reaches the macro when the
-buffer's did, and every pin then keeps the hold slack of release 1.1.
+than +20 ps. Each gate is sized so that its clock reaches the macro as near
+as the kit's gates allow to when the buffer's did. No SLVT gate is as fast
+as the ``BUFx12`` it replaces, so the macro clocks arrive up to about 10 ps
+later at SS (run record *Release 1.2 ECO*).
 
-Where a gate arrives later than a pin's slack allows, the ECO puts a hold
-buffer on that pin. A gate more than 15 ps late is resized instead, so at
-most the 5 pins under +15 ps take a hold buffer.
+The ECO predicts each pin's hold slack as its extracted release 1.1 slack
+plus the change that the placement estimate gives, and puts a buffer in
+front of every pin predicted below +3 ps. The placement estimate alone is
+not used, because it puts some of these pins below zero where the
+extraction gives +11 ps or more (33 pins in the first trial). At most the
+5 pins under +15 ps are expected to take a buffer.
 
 The ECO
 -------
@@ -1325,8 +1330,12 @@ The ECO
   the others for ``u_tag0`` to ``u_tag3``) are replaced by the gates
   ``u_lookup.g_macro_gate[m].u_tag_gate.u_icg`` and
   ``u_lookup.g_macro_gate[m].u_bias_gate.u_icg``. Each gate is an SLVT ICG
-  at its buffer's place on its buffer's input net, sized to the buffer's
-  arrival.
+  at its buffer's place on its buffer's input net. Of ``ICGx4``,
+  ``ICGx5``, ``ICGx6p67DC`` and ``ICGx8DC`` it takes the one whose arrival
+  at the macro clock pin, by the placement estimate, is nearest the
+  buffer's. Each group's enable is driven to its four gates by a
+  ``BUFx8`` placed with the cone, since the copied cell alone gave 344 ps
+  of slew at the tag gates (limit 320 ps).
 - The 18 held-set flops are added as scan flops on the nearest leaf nets of
   the lookup region's tree, and join the scan chain whose link is nearest
   the cone, which grows by 18 flops.
@@ -1354,7 +1363,8 @@ The bounds below were set from the cone before the run.
    * - Cells added
      - 184
      - The cone's 153 cells, 18 flops, 8 gates and at most 5 hold buffers,
-       less any inverter taken from the database
+       less any inverter taken from the database. The two enable buffers
+       came later and fit in the inverters taken (27)
    * - Cells removed
      - 8
      - The feed buffers. Each gate takes its buffer's input net and the

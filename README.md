@@ -198,26 +198,30 @@ Each was seen to fail once on the bad input named here.
 | `make check-floorplan` | Outline (frozen), utilization band, notch, pin sides, macros, scan flops, routing layers and the 16 scan chains, on the stitched placement (`CHECK_DB`). Each chain is traced from `scan_in` to `scan_out` and must stay in one clock domain, each domain must have the chain count that stitching gives it, chains of one domain must differ by at most one flop, and no first synchronizer stage may be on a chain or at its end | floorplan at 60% utilization (box 224.64 um); tests/cases/scan_chain_edit.sh (a memory flop moved into a core chain, two flops moved between core chains, a chain ending on a synchronizer stage) |
 | `make check-scan` | Icarus shift of a pattern through all 16 chains of the final netlist (`SCAN_NETLIST`), then all three resets in functional mode and one host-path read, whose tag, status and data must match what was sent | tests/cases/scan_break_link.sh; tests/cases/scan_core_reset_only.sh (core reset alone after the shift) |
 | `make check-xprop` | Four-state Icarus run of the RTL: no valid, ready, status or APB output unknown after each reset | tests/cases/xprop_head_valid.sh; tests/cases/xprop_rsp_status.sh |
-| `make check-clocks` | Insertion and skew per domain and region, gated share, SLVT share and utilization over the L, at SS with the 5% late derate (`MEASURE_DB`) | tests/cases/free_fifo.tcl (`make check-clocks-case`) |
+| `make check-clocks` | Insertion and skew per domain and region, gated share, SLVT share and utilization over the L, at SS with the 5% late derate (`MEASURE_DB`). Each lookup macro's clock-pin arrival, and with `MEASURE_REFERENCE_DB` the reference's arrival at the same pin and the change; a macro clock gate below a regional gate is traced to its region | tests/cases/free_fifo.tcl (`make check-clocks-case`); tests/cases/unclocked_tag.tcl (`make check-clocks-macro-case`) |
 | `make check-views` | Every hand-off view in build/hdmr/views (`VIEW_DIR`, build/eco1/views for release 1.1) read back: the netlist links, each SDC reads on it without an unmatched object, Liberty and LEF pins equal the ports, VDD and VSS are `pg_pin` groups of their types and voltages, every clock-to-output arc of the FF model is below 0.9 of the same SS arc at the smallest load (a model written with both corners loaded takes the slow delays), and no obstruction of the abstract reaches into the notch | tests/cases/views_port_name.sh, tests/cases/views_plain_supply.sh and tests/cases/views_slow_fast.sh (`make check-views-case`); tests/cases/views_full_box_lef.sh |
 | `make -f mk/bench.mk bench-probe-both` | The bench runs with tb/hdmr_probe.sv bound in, on rtl/ and on the patched copy (`BENCH_COPY`): no regional gated clock ticks once the ports are quiet, a buffered line reaches `lnk_rsp` four cycles after its read, and the skid queue never overflows | tests/cases/skid_overflow.sh (admission that ignores the free count; 9 of 12 runs fail) |
-| `make risk-paths` | Worst setup slack of each merge path stage, of the bias decision and of each regional gate enable, at SS on a routed database with its SPEF (`RISK_DB`, `RISK_SPEF`), and no exception on any enable path | tests/cases/risk_head_rtl_name.tcl (`RISK_GROUPS`) |
+| `make risk-paths` | Worst setup slack of each merge path stage, of the bias decision and of every clock gate enable (each regional gate by its region, each release 1.2 macro gate by its name), at SS on a routed database with its SPEF (`RISK_DB`, `RISK_SPEF`), and no exception on any enable path | tests/cases/risk_head_rtl_name.tcl (`RISK_GROUPS`); tests/cases/macro_gate_multicycle.sdc (`make risk-paths-case`) |
+| `make -f mk/bench.mk bench-probe-copy BENCH_COPY=build/eco2/src` | The release 1.2 copy's bench runs with both probes: tb/hdmr_gate_probe.sv checks every lookup macro clock tick against the rule table of the held sets, and every held output that a lookup or a commit compare uses against a shadow of the macro's contents | tests/cases/gate_install_keeps_held.sh (an install that keeps the bias held set; 11 of 12 runs fail) |
+| `make -f mk/bench.mk bench-commit BENCH_SOURCE=build/eco2/src` | Directed commit bench (tb/hdmr_commit_tb.sv, review row R15): a request to one set, then a commit of a page in another set, after which the page must take the host path | tests/cases/gate_no_commit_read.sh (the tag gate without the commit read) |
+| `make model-case` | The pipeline model must stop on a bad gate rule | tests/cases/model_no_commit_read.sh, tests/cases/model_install_keeps_held.sh |
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `make ci-function` (`signoff run` of lock, design, bench, coverage and mutants; the release 1.1 configuration's lock, design and bench on the patched copy; and the probe on both) beside `make ci-flow`. Each half writes its own log in build/ci, which is printed when it ends, and CI fails if either fails |
+| `make ci` | The test command: `make ci-function` (`signoff run` of lock, design, bench, coverage and mutants; the release 1.1 and 1.2 configurations' lock, design and bench on their patched copies; the probes on the sources and both copies; the commit bench on the release 1.2 copy; and the gate cases, which must fail) beside `make ci-flow`. Each half writes its own log in build/ci, which is printed when it ends, and CI fails if either fails |
 | `make ci-flow` | Synthesis through scan stitching, then the floorplan and scan chain check on the stitched placement |
 | `make early` | `signoff run --early` on the stitched placement (constraints, exceptions and taps before routing; left out of CI, since the full sign-off run repeats these checks on the routed database) |
 | `make dplace` | The flow through detailed placement (stages synth, floorplan, pdn, scan, place, repair, dplace) |
 | `make cts`, `make layout` | Scan stitching and the clock trunks and trees; then global and detailed routing, the ECO, fill, the final database and GDS |
 | `make eco` | Tap balance, slew and hold repair on the extracted routed database; a global route gives guides to the changed nets, every other net keeps the guides of the global-route stage, and the detailed router routes the whole database with every net ordinary (part of `make layout` since the fourth full pass) |
 | `make eco1` | Release 1.1: the patches of eco/ applied to a copy in build/eco1/src, its synthesis, the ECO on the release 1.0 final database (flow/eco1.py), the finish stage and the GDS, all in build/eco1 |
-| `make views` | The hand-off folder build/hdmr/views, and build/eco1/views from the release 1.1 database with the GDS, abstract LEF, Liberty at SS and FF, routed netlist, SPEF and an SDC for each mode (`func`, `shift`) that OpenSTA writes from the constraints read on the routed design. Each Liberty file is written with its corner alone, from the functional SDC without its `set_driving_cell` line so that inputs are driven ideally, and marks arcs through the SRAMs as estimates. The LEF, Liberty and SDC views are written again when flow/views.tcl changes. The abstract blocks the L, not the notch. The LEF and Liberty also stay beside the final database |
-| `make signoff` | Builds release 1.0 to GDS and views (eight threads, detailed routing at twelve), then the release 1.1 ECO and its views, runs `signoff run` in full on signoff/hdmr.toml and then on signoff/hdmr_eco1.toml, and then the own checks on each release. It needs about 34 GB of memory, at the detailed route and the ECO routes |
+| `make eco2` | Release 1.2: the release 1.1 patches and eco/lookup_gate.patch applied to a copy in build/eco2/src, its synthesis, the ECO on the release 1.1 final database (flow/eco2.py: clock gates in place of the eight lookup macro feed buffers, the held-set flops on the nearest lookup leaf nets and in a scan chain, the cone copy, enable buffers, hold check at the macro pins, routing of the changed nets), the finish stage and the GDS, all in build/eco2 |
+| `make views` | The hand-off folder build/hdmr/views, build/eco2/views from the release 1.2 database, and build/eco1/views from the release 1.1 database with the GDS, abstract LEF, Liberty at SS and FF, routed netlist, SPEF and an SDC for each mode (`func`, `shift`) that OpenSTA writes from the constraints read on the routed design. Each Liberty file is written with its corner alone, from the functional SDC without its `set_driving_cell` line so that inputs are driven ideally, and marks arcs through the SRAMs as estimates. The LEF, Liberty and SDC views are written again when flow/views.tcl changes. The abstract blocks the L, not the notch. The LEF and Liberty also stay beside the final database |
+| `make signoff` | Builds release 1.0 to GDS and views (eight threads, detailed routing at twelve), then the release 1.1 and 1.2 ECOs and their views, runs `signoff run` in full on signoff/hdmr.toml, signoff/hdmr_eco1.toml and signoff/hdmr_eco2.toml, and then the own checks on each release (for release 1.2 also `make risk-paths`, and `check-clocks` against the release 1.1 database). It needs about 34 GB of memory, at the detailed route and the ECO routes |
 | `make bench` | The testbench runs with Verilator, locally |
-| `make model` | The two Murphi models (needs `rumur` from apt; outside CI) |
+| `make model` | The two Murphi models (needs `rumur` from apt; outside CI), and `make model-case` the two bad gate rules |
 
 `.ci/run` calls `make ci` on a clean clone. A stage is redone only when the
 content of its inputs or settings changes. Tools: the installed `signoff`
@@ -241,13 +245,13 @@ it is missing) applies the release 1.1 patches.
 |---|---|
 | rtl/ | Verilog, one module per file; top `hdmr` |
 | models/ | Behavioural models of the four SRAM macros |
-| tb/ | Testbench and transaction reference model |
-| eco/ | Release 1.1: the RTL patch, the accept test patch and the patched copy's design description |
+| tb/ | Testbench and transaction reference model, the probes, and the directed commit bench of release 1.2 |
+| eco/ | Release 1.1: the RTL patch, the accept test patch and the patched copy's design description; release 1.2: the lookup gating patch and its copy's design description |
 | model/ | Murphi protocol models |
 | constraints/ | `func.sdc` and `func_scan.sdc` (functional mode) and `shift.sdc` |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | scripts/ | The own checks: floorplan, scan shift, reset, clock figures |
 | tests/cases/ | Bad inputs on which the own checks fail |
-| signoff/ | Sign-off configurations of both releases and their shared part, locked limits and the pending list |
+| signoff/ | Sign-off configurations of the three releases and their common part, locked limits and the pending list |
 | runs/ | Run records, pictures and the table of runs |
 | doc/ | Specification, interface, design review and clock trunk plan |
