@@ -10,7 +10,9 @@ run that covers it. A later review of the specification settled four more
 cases (rows S1 to S4), and its open cases and the reset check were settled
 after RTL freeze (rows S5 to S7), each with the RTL change that it named. Row
 S8 corrects a bound of the interface specification that the accept sequence
-showed wrong on both releases. No requirement was eased.
+showed wrong on both releases. Rows R15 and R16 come from a review of the
+release 1.2 plan by a reviewer who had no part in it. No requirement was
+eased.
 
 Bench runs are named as in the testbench, protocol models as *messages* and
 *pipeline*, and flow runs by their stage. A coverage entry marked planned has
@@ -229,3 +231,33 @@ not landed yet.
        cycle per macro cycle, and the integration notes tell the link layer
        that a commit costs two accept cycles at full rate.
      - accept sequence (``+test=flips +accept``)
+   * - R15
+     - high
+     - The macro gate enable was a set compare ORed with write and reset
+       terms, so a commit's set read, which comes only with L0 empty, left
+       the tag gates closed. The tag outputs kept the last request's set,
+       the invalidation compared the committed entry against that set's
+       tags and wrote nothing, and after the release the flipped page read
+       the old device bias.
+     - Each group's enable is written row by row from the rule table. The
+       tag gate also opens for a commit's set read, and the bias gate only
+       for the request term, an install and reset (specification, section
+       Release 1.2 ECO).
+     - commit bench (``make -f mk/bench.mk bench-commit``), failing on
+       tests/cases/gate_no_commit_read.sh; pipeline model with the held
+       outputs (``make model``, ``make model-case``); gate probe
+   * - R16
+     - medium
+     - The plan counted 2.69 mW of clock-pin power per macro and read the
+       bias macros as 4.66 mW from Liberty, while the release 1.0 table
+       gives 2.66 mW per macro, 0.13 mW of it leakage. A 125 mW bound then
+       needed 97% of the eight macros' clock-pin power, with the sweep, the
+       remaining set changes and the new cells unpaid.
+     - The saving is derived in the specification from the release 1.1
+       per-instance power report (estimate 124.60 mW), and the bound is
+       the estimate plus 1 mW (125.60 mW, never above 127 mW). The power
+       report must show gated activity on the eight macro clock pins.
+     - sign-off power of the release 1.2 configuration, 124.60 mW, with
+       the macro clock pins at 4.43e7 (tag) and 5.82e6 (bias) transitions
+       per second against 1.88e9 in release 1.1 (run record *Release 1.2
+       ECO*)

@@ -716,6 +716,44 @@ read data while its clock is stopped, for any number of cycles, until its
 next clock edge with ``ce_in`` at 1. An SRAM that cannot do this cannot
 replace them without a design change.
 
+Release 1.2's ports, pins, pin order and outline are those of release 1.1.
+Its hand-off views are in build/eco2/views. On the workload at TT the power
+is as follows, from the sign-off runs of the release 1.1 configuration on
+the clean build of commit d258b29 and of the release 1.2 configuration on
+the development build of commit c203d31. The SRAM figures are estimates,
+because the SRAM views are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (mW)
+     - Release 1.1
+     - Release 1.2
+   * - SRAM Liberty power (internal, switching, leakage)
+     - 65.62
+     - 45.62
+   * - SRAM fixed power of the sign-off configuration
+     - 34.00
+     - 34.00
+   * - Clock tree buffers and gates
+     - 11.51
+     - 11.41
+   * - Sequential cells
+     - 20.90
+     - 20.92
+   * - Combinational cells
+     - 12.64
+     - 12.64
+   * - Total
+     - 144.66
+     - 124.60
+
+The eight lookup macros' clock pins toggle 4.43e7 (tag) and 5.82e6 (bias)
+times per second on the workload, against 1.88e9 in release 1.1. A stream
+whose every request changes the set saves nothing. The macro clock pins
+arrive between -1.9 and +5.6 ps from their release 1.1 arrivals (trunk
+plan, section Release 1.2).
+
 Open at hand-off
 ================
 

@@ -157,3 +157,40 @@ re-extracted database ``make check-clocks`` read core insertion and skew of
 305.9 and 52.6 ps, memory 263.5 and 36.3 ps and ``pclk`` 96.8 and 4.5 ps,
 against 305.6 and 53.1, 263.7 and 36.3, and 97.2 and 4.5 ps on release 1.0
 in the same run.
+
+Release 1.2
+===========
+
+The release 1.2 ECO replaces the feed buffer of each lookup macro
+(``BUFx12``) by that macro's clock gate, on the same lookup leaf net and at
+the same place, so each macro now sits behind two gates: the lookup
+regional gate at the tap and its own gate at the macro. Six gates are
+``ICGx8DC`` and the two of way 1 are ``ICGx6p67DC``, the sizes whose
+arrival came nearest the buffers'. The 18 held-set flops hang on lookup
+leaf nets, at most two on any leaf. The frozen check of the release 1.2
+configuration found no other change to the tree's cells, places and sinks.
+The figures below are from ``make eco2-own-checks`` on the development
+build of commit c203d31, with the release 1.1 database of the d258b29 build
+as the reference (run record *Release 1.2 ECO*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro clock pin
+     - Release 1.1 (ps)
+     - Release 1.2 (ps)
+     - Change (ps)
+   * - ``u_tag0`` to ``u_tag3``
+     - 285.7, 288.8, 277.2, 277.3
+     - 287.4, 290.5, 279.5, 281.7
+     - +1.7, +1.7, +2.3, +4.3
+   * - ``u_bias0`` to ``u_bias3``
+     - 285.1, 277.6, 275.8, 276.9
+     - 288.0, 280.0, 273.9, 282.6
+     - +2.9, +2.4, -1.9, +5.6
+
+Core insertion and skew read 306.0 and 52.9 ps (305.9 and 52.6 ps in
+release 1.1), the lookup region 295.3 and 37.5 ps. The gated share is
+94.7% (12,365 of 13,056 core flops), and SLVT stays at 1.2% of cells. The
+macro gates' enables have +134.7 ps (tag) and +223.9 ps (bias) of setup
+slack at SS at worst.
