@@ -117,3 +117,111 @@ The ECO stage of trial 3, with the tool's own lines:
 18 flops, 8 gates and 2 enable buffers were added. The stage took 2,238 s,
 most of it in the detailed route, which visits the whole die as in release
 1.1.
+
+Sign-off
+--------
+
+``signoff run signoff/hdmr_eco2.toml --record`` on the development build
+of commit c203d31 took 1,703 s at 8 jobs:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 335 s
+   PASS  electrical   13 of 13 items passed, 509 s
+   PASS  slack        42 of 42 items passed, 511 s
+   PASS  power        5 of 5 items passed, 614 s
+   PASS  goals        10 of 10 items passed, 0 s
+   figures: ... power_mw=124.6 period_ns=1 setup_slack_ns=0.008701 hold_slack_ns=0.003967 ...
+   SIGNOFF PASS hdmr_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen figures were 154 cells added, 8 removed, none resized or moved
+and 261 nets rerouted, against the specification's bounds of 184, 8, 0, 0
+and 576. The power report shows the gated activity on the macro clock pins
+(power/instances.tsv and activity/activity.tcl of that run):
+
+.. code-block:: text
+
+   u_lookup.u_tag0.u_macro   fakeram7_256x32  internal 5.96e-05 W  leakage 1.29e-04 W  total 1.89e-04 W
+   u_lookup.u_bias0.u_macro  fakeram_256x64   internal 7.86e-06 W  leakage 1.29e-04 W  total 1.37e-04 W
+   u_lookup.u_tag0.u_macro.clk    4.43234e+07 transitions/s
+   u_lookup.u_bias0.u_macro.clk   5.82024e+06 transitions/s
+
+The other six macros read the same to within 0.02 uW, and no pin was left
+unannotated. In release 1.1 each macro drew 2.533 mW internal power at
+1.88292e9 transitions per second.
+
+Before and after
+----------------
+
+Release 1.1 figures come from the clean build of commit d258b29 and its
+sign-off run, release 1.2 figures from the development build above and
+``make eco2-own-checks``, which read the release 1.1 database again for
+the macro clock-pin arrivals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Power on the workload at TT (mW)
+     - 144.66
+     - 124.60 (goal 125.60)
+   * - SRAM Liberty power, clock tree, sequential, combinational (mW)
+     - 65.62, 11.51, 20.90, 12.64
+     - 45.62, 11.41, 20.92, 12.64
+   * - Setup, sign-off command (ps)
+     - +7.8
+     - +8.7
+   * - Hold, sign-off command (ps)
+     - +6.1
+     - +4.0
+   * - Core insertion and skew (ps)
+     - 305.9, 52.6
+     - 306.0, 52.9
+   * - Lookup region insertion and skew (ps)
+     - 288.8, 31.2 (the new clock report run alone on the release 1.1
+       database)
+     - 295.3, 37.5
+   * - Macro clock pins, change from release 1.1 (ps)
+     -
+     - -1.9 to +5.6
+   * - Macro gate enable setup at SS, worst (ps)
+     -
+     - +134.7 (tag), +223.9 (bias)
+   * - Gated share
+     - 94.7% (12,347 of 13,038)
+     - 94.7% (12,365 of 13,056)
+   * - Static IR drop, VDD and VSS
+     - 2.26%, 2.39%
+     - 2.26%, 2.39%
+
+The IR drop did not fall with the power, because its worst points sit at
+landing buffer macros (``u_lane6`` and ``u_lane3``), whose fixed power
+of the sign-off configuration is unchanged. The hold slack fell from +6.1
+to +4.0 ps at FF, and the enable of the tag gates has the least margin of
+any gate enable, which the tag write decode in that cone explains
+(specification, section Release 1.2 ECO).
+
+.. image:: release12_eco_lookup.png
+   :width: 600
+
+The lookup quarter (``make eco2-picture``): the gates at the feed buffers'
+places in green, the copied cone and the held-set flops in the channel
+between the bias columns.
+
+Not checked or open
+-------------------
+
+- No clean ``make signoff`` of all three releases has run, so release 1.2
+  is not declared, and its time and memory in that run are not known.
+- The lookup region's figures for release 1.1 in the table come from a
+  run of the new clock report outside make, on the same release 1.1
+  database; the release 1.1 records give the core domain only.
+- No bench run drives ``scan_en`` at 1, so the gate probe's shift handling
+  is not exercised. The pipeline model flips only page 0 and leaves out the
+  sweep, a core reset in traffic and scan shift.
+- Scan chain 0 is 18 flops longer than before, 17 more than the other core
+  chains.
+- The detailed router visits the whole die, as in release 1.1.

@@ -242,3 +242,11 @@ named in the first column.
      - 0
      - sign-off 0 router and 0 judged deck markers; SIGNOFF PASS (30 passed, record 22 of 22)
      - 22,876 with taps
+   * - Release 1.2: ``make eco2`` at commit c203d31 on the release 1.1 database of the d258b29 build (Release 1.2 ECO, trial 3)
+     - ECO, GDS and views of release 1.2, sign-off of release 1.2
+     - +17.1 (flow); +8.7 (sign-off)
+     - 0
+     - +4.0 (FF, both modes)
+     - 0
+     - 0 router markers in the ECO route; SIGNOFF PASS (29 passed), own checks passing
+     - sign-off cell area 13,112.5 (13,090 in release 1.1)

@@ -30,6 +30,15 @@ dropped a goal of one lost accept cycle per tag write, which no requirement
 supports: a flip commit takes two cycles of the single-ported tag macros,
 and the interface specification counts macro cycles, one lost accept cycle
 for each (1.00 in the accept run; 1.20 per tag write, still printed). The RTL
+**Release 1.2** gates the clock of each of the eight lookup macros, so that
+it ticks only when the macro's output must change, by a functional ECO on
+the release 1.1 database (`make eco2`, specification section Release 1.2
+ECO). On the workload it draws 124.60 mW against 144.66 mW. Its
+configuration ended SIGNOFF PASS with 29 checks passed on the development
+build of commit c203d31, which made the ECO on the release 1.1 database of
+the d258b29 build, and its own checks passed there (run record *Release 1.2
+ECO*). **Release 1.2 is not yet declared**: no clean `make signoff` has
+built and signed off all three releases in one run. The RTL
 was frozen at commit 8f47029, with the outline (a 237.60 um box with its
 north-east quarter cut away, 42,340.32 um2 of die, specification section
 Outline), and changed after freeze only for the review rows S5 and S7
@@ -54,23 +63,23 @@ releases, and the sign-off routing and DRC checks found no marker. The SRAM
 views are typical only, so paths through the SRAMs, power and IR drop are
 estimates.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Run |
-|---|---|---|---|---|
-| Device-bias throughput | 1,000 lines per 1,000 cycles | 1,000 (9,212 lines in 9,216 cycles, rounded) | 1,000 (9,214 lines in 9,216 cycles) | bench run workload |
-| Accept cycles lost per macro cycle of installs and commits | 1 | 1.67 (two per install) | 1.00 | accept sequence (`+test=flips +accept`) |
-| Accept cycles lost per tag write (recorded, no limit) | none | 2.00 (10 for 4 installs and 1 commit) | 1.20 (6 for 5): a commit takes two macro cycles | accept sequence |
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +16.9 ps (flow, extracted; sign-off command: +7.5 ps over all clocks, both modes) | +17.3 ps (flow, extracted; sign-off command: +7.8 ps over all clocks, both modes) | Eighth full pass; Release 1.1 ECO |
-| clk_mem setup at SS | WNS >= 0 | +26.9 ps (flow, extracted) | +26.9 ps (flow, extracted) | as above |
-| Hold at SS and FF, both modes | >= 0 | +6.1 ps at FF in both modes, scan outputs included | +6.1 ps at FF in both modes, scan outputs included | sign-off command |
-| Insertion delay per domain | <= 350 ps | core 305.6 ps, memory 263.7 ps, `pclk` 97.2 ps | core 305.9 ps, memory 263.5 ps, `pclk` 96.8 ps | `make check-clocks` |
-| Skew per domain, across regions | <= 80 ps | core 53.1 ps, memory 36.3 ps, `pclk` 4.5 ps | core 52.6 ps, memory 36.3 ps, `pclk` 4.5 ps | `make check-clocks` |
-| Clock-pin slew at TT | <= 60 ps | 50.6 ps at worst, both modes | 50.6 ps at worst, both modes | sign-off command |
-| Core flops behind a regional gate | >= 90% | 94.7% (12,347 of 13,039) | 94.7% (12,347 of 13,038) | `make check-clocks` |
-| Regional gate enable setup at SS | >= 0, no exception | +238.9 ps (host buffer) to +333.0 ps (lookup), no exception on any enable path | +238.5 ps (host buffer) to +325.6 ps (lookup), no exception on any enable path | Eighth full pass; Release 1.1 ECO, `make risk-paths` |
-| SLVT share of cells | <= 32% | 1.2% (the clock tree's buffers, root muxes and gates) | 1.2% | `make check-clocks` |
-| Static IR drop per rail | <= 3% | 2.26% (VDD, 15.8 mV), 2.39% (VSS, 16.7 mV) | 2.26% (VDD, 15.8 mV), 2.39% (VSS, 16.7 mV) | sign-off command |
-| Power on the workload at SS | none | 144.66 mW | 144.66 mW | sign-off command |
-| ECO size | specification section Release 1.1 ECO | | 16 cells added (at most 25), 17 removed (at most 25), none resized or moved, 76 nets rerouted (at most 150) | sign-off command, frozen |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (development build) | Run |
+|---|---|---|---|---|---|
+| Device-bias throughput | 1,000 lines per 1,000 cycles | 1,000 (9,212 lines in 9,216 cycles, rounded) | 1,000 (9,214 lines in 9,216 cycles) | 1,000 (bench on the patched copy; sign-off figure 1,000) | bench run workload |
+| Accept cycles lost per macro cycle of installs and commits | 1 | 1.67 (two per install) | 1.00 | 1.00 | accept sequence (`+test=flips +accept`) |
+| Accept cycles lost per tag write (recorded, no limit) | none | 2.00 (10 for 4 installs and 1 commit) | 1.20 (6 for 5): a commit takes two macro cycles | 1.20 | accept sequence |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +16.9 ps (flow, extracted; sign-off command: +7.5 ps over all clocks, both modes) | +17.3 ps (flow, extracted; sign-off command: +7.8 ps over all clocks, both modes) | +17.1 ps (flow, extracted; sign-off command: +8.7 ps over all clocks, both modes) | Eighth full pass; Release 1.1 ECO |
+| clk_mem setup at SS | WNS >= 0 | +26.9 ps (flow, extracted) | +26.9 ps (flow, extracted) | +26.9 ps (flow, extracted) | as above |
+| Hold at SS and FF, both modes | >= 0 | +6.1 ps at FF in both modes, scan outputs included | +6.1 ps at FF in both modes, scan outputs included | +4.0 ps at FF (sign-off command; +4.0 ps in the flow, both modes) | sign-off command |
+| Insertion delay per domain | <= 350 ps | core 305.6 ps, memory 263.7 ps, `pclk` 97.2 ps | core 305.9 ps, memory 263.5 ps, `pclk` 96.8 ps | core 306.0 ps, memory 263.6 ps, `pclk` 97.2 ps | `make check-clocks` |
+| Skew per domain, across regions | <= 80 ps | core 53.1 ps, memory 36.3 ps, `pclk` 4.5 ps | core 52.6 ps, memory 36.3 ps, `pclk` 4.5 ps | core 52.9 ps, memory 36.3 ps, `pclk` 4.5 ps | `make check-clocks` |
+| Clock-pin slew at TT | <= 60 ps | 50.6 ps at worst, both modes | 50.6 ps at worst, both modes | 50.6 ps at worst, both modes | sign-off command |
+| Core flops behind a regional gate | >= 90% | 94.7% (12,347 of 13,039) | 94.7% (12,347 of 13,038) | 94.7% (12,365 of 13,056) | `make check-clocks` |
+| Regional gate enable setup at SS | >= 0, no exception | +238.9 ps (host buffer) to +333.0 ps (lookup), no exception on any enable path | +238.5 ps (host buffer) to +325.6 ps (lookup), no exception on any enable path | +238.8 ps (host buffer) to +313.3 ps (lookup); macro gates +134.7 ps (tag) and +223.9 ps (bias) at worst; no exception on any enable path | Eighth full pass; Release 1.1 ECO, `make risk-paths` |
+| SLVT share of cells | <= 32% | 1.2% (the clock tree's buffers, root muxes and gates) | 1.2% | 1.2% | `make check-clocks` |
+| Static IR drop per rail | <= 3% | 2.26% (VDD, 15.8 mV), 2.39% (VSS, 16.7 mV) | 2.26% (VDD, 15.8 mV), 2.39% (VSS, 16.7 mV) | 2.26% (VDD, 15.8 mV), 2.39% (VSS, 16.7 mV) | sign-off command |
+| Power on the workload at TT | none (release 1.2: specification section Release 1.2 ECO) | 144.66 mW | 144.66 mW | 124.60 mW (goal 125.60 mW) | sign-off command |
+| ECO size | specification sections Release 1.1 ECO and Release 1.2 ECO | | 16 cells added (at most 25), 17 removed (at most 25), none resized or moved, 76 nets rerouted (at most 150) | 154 cells added (at most 184), 8 removed (at most 8), none resized or moved, 261 nets rerouted (at most 576) | sign-off command, frozen |
 | Starting utilization over the L | 53% | 52.6% at floorplan, 56.8% routed | 56.8% routed | Eighth full pass |
 | Instances | about 50,000 (planned) | 76,521 cells from synthesis at `SNOOP_ENTRIES` 16; 92,527 and 7,298 taps routed, after 7,774 hold buffers were inserted at the tree and global-route stages (9,056 in the fifth pass) | 92,526 and 7,298 taps routed (the ECO takes one cone from the 76,734 cells of the patched copy's synthesis) | Sixth and eighth full passes (the same netlist up to the detailed route) |
 
@@ -142,8 +151,27 @@ Open (each with its figure in the run records):
   commit 5a47f17 on the idle machine passed in 578 s (function half 425 s).
   One of commit d0f8422 passed in 485 s (function half 351 s) while view
   writing and a sign-off run ran beside it, and one of commit 22f4029 on
-  the idle machine in 463 s (function half 349 s).
+  the idle machine in 463 s (function half 349 s). With the release 1.2
+  checks, a clean-clone `.ci/run` of commit c203d31 passed in 818 s
+  (function half 818 s, flow half 713 s) while a release 1.2 sign-off run
+  and view writing shared the machine.
   CI's time on the CI machine itself was not measured.
+- Release 1.2 is signed off only on a development build: its ECO ran on a
+  copy of the release 1.1 database of the d258b29 build, not in one clean
+  `make signoff` of all three releases, so it is not declared. The time
+  and memory of such a run with release 1.2 are not measured yet; the
+  release 1.2 ECO stage took 2,238 s, and its detailed router's log gives
+  a peak of 35.4 GB.
+- Release 1.2's held-set flops lengthen scan chain 0 from 1,084 to 1,102
+  flops, 17 more than any other core chain, so the release 1.0 rule of
+  chains differing by at most one flop no longer holds on release 1.2
+  (`make check-scan` passes on all 16 chains).
+- One mutant of release 1.2 survives the sign-off bench that did not on
+  release 1.1: `u_lookup.tag_any_write` at 1 keeps the tag gates open and
+  changes only power. No port shows it; the gate probe fails on it in every
+  run.
+- The gate probe never runs with `scan_en` at 1, so its shift handling is
+  not exercised, and the pipeline model flips only one of its pages.
 - The ECO stage's core balance works on whole regions. One merge leaf
   (`clknet_leaf_150_gclk_merge`, 20 registers over 43 um, driver at one
   end) is the latest core sink; the stage does not yet treat a late leaf
