@@ -123,6 +123,17 @@ Closed:
   places and routes only what changed. Its own sign-off configuration
   (signoff/hdmr_eco1.toml) holds the frozen items and the bounds of the
   specification's section Release 1.1 ECO.
+- Release 1.1 signed off with commit 3999937 (`signoff run --release`,
+  SIGNOFF PASS).
+- Release 1.2 on a development build (run record *Release 1.2 ECO*): the
+  gating patch (eco/lookup_gate.patch) passes the locked bench, both probes
+  and the directed commit bench of review row R15, and the pipeline model
+  with the held outputs. The ECO stage (`make eco2`, flow/eco2.py) puts
+  clock gates in place of the eight macro feed buffers, sized to their
+  arrival, adds the held-set flops on the nearest lookup leaf nets and into
+  a scan chain, copies the cones, and checks hold at the macro pins. Its
+  configuration (signoff/hdmr_eco2.toml) ended SIGNOFF PASS with power at
+  124.60 mW.
 - Review fixes of release 1.0: detailed routing at the release's 12
   threads by default, the excepted endpoints attributed in the
   specification's constraints section, the Liberty supplies as `pg_pin`
