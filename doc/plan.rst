@@ -1297,7 +1297,11 @@ sequential cells gives ``ICGx5_ASAP7_75t_SL`` an ENA setup of 42.3 ps with
 the margin would be 88 ps. It is small because the tag enable carries the
 whole write decode and starts at a heavily loaded register, and the copied
 cone adds load to the same leaves. The bias enable has five levels. Every
-gate enable must meet setup at its gate with no timing exception.
+gate enable must meet setup at its gate with no timing exception. On the
+routed release 1.2 database, with the enable buffer of each group, the tag
+gate enables had +134.7 ps of setup slack at SS at worst and the bias gate
+enables +223.9 ps (run record *Release 1.2 ECO*), so the estimate above is
+pessimistic by about 95 ps.
 
 Hold at the macro pins
 ----------------------
