@@ -150,6 +150,20 @@ The other six macros read the same to within 0.02 uW, and no pin was left
 unannotated. In release 1.1 each macro drew 2.533 mW internal power at
 1.88292e9 transitions per second.
 
+``signoff run signoff/hdmr_eco2.toml --release`` ran once on the same
+build at commit f82e44c, which holds the recorded row, in 1,669 s:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1482 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS hdmr_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its mutant survivors were numbers 27, 29 and 90 of the bench alone, as the
+release bars count it.
+
 Before and after
 ----------------
 

@@ -248,5 +248,5 @@ named in the first column.
      - 0
      - +4.0 (FF, both modes)
      - 0
-     - 0 router markers in the ECO route; SIGNOFF PASS (29 passed), own checks passing
+     - 0 router markers in the ECO route; SIGNOFF PASS (29 passed), own checks passing; ``--release`` at commit f82e44c SIGNOFF PASS (30 passed)
      - sign-off cell area 13,112.5 (13,090 in release 1.1)

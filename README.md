@@ -37,8 +37,10 @@ ECO). On the workload it draws 124.60 mW against 144.66 mW. Its
 configuration ended SIGNOFF PASS with 29 checks passed on the development
 build of commit c203d31, which made the ECO on the release 1.1 database of
 the d258b29 build, and its own checks passed there (run record *Release 1.2
-ECO*). **Release 1.2 is not yet declared**: no clean `make signoff` has
-built and signed off all three releases in one run. The RTL
+ECO*), and `signoff run --release` on that build at commit f82e44c ended
+SIGNOFF PASS with 30 checks passed. **Release 1.2 is not yet declared**:
+no clean `make signoff` has built and signed off all three releases in one
+run. The RTL
 was frozen at commit 8f47029, with the outline (a 237.60 um box with its
 north-east quarter cut away, 42,340.32 um2 of die, specification section
 Outline), and changed after freeze only for the review rows S5 and S7
