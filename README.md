@@ -167,7 +167,8 @@ Open (each with its figure in the run records):
   the idle machine in 463 s (function half 349 s). With the release 1.2
   checks, a clean-clone `.ci/run` of commit c203d31 passed in 818 s
   (function half 818 s, flow half 713 s) while a release 1.2 sign-off run
-  and view writing shared the machine.
+  and view writing shared the machine, and one of commit df7f990 in 827 s
+  beside the release 1.2 `--release` run.
   CI's time on the CI machine itself was not measured.
 - Release 1.2 is signed off only on a development build: its ECO ran on a
   copy of the release 1.1 database of the d258b29 build, not in one clean
