@@ -108,7 +108,7 @@ not landed yet.
        reaching dispatch during the reset are never answered.
      - A memory reset completes only reads waiting for memory, with poison.
        Host-path reads keep waiting for their answer and host data wins.
-       Reads dispatched during the reset complete with poison.
+       Device-path reads dispatched during the reset complete with poison.
      - messages model, rst_mem
    * - R10
      - medium

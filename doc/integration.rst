@@ -369,9 +369,10 @@ asynchronously and released through a two-flop synchronizer on the domain's
 root clock. The synchronizer's output then passes through two more flops
 before it reaches any synchronous reset or clock gate enable, so both edges
 of the reset reach the logic as timed paths. A domain is therefore in reset
-from the third rising edge of its clock after its reset falls until the
-fourth rising edge after it rises. A reset must be held low for at least
-four cycles of its own clock, and that clock must be running. The full rules are in the interface
+from the third rising edge of its clock after its reset falls to the fourth
+rising edge after it rises, both included, so registered outputs first leave
+their reset values at the fifth edge after the rise. A reset must be held low
+for at least four cycles of its own clock, and that clock must be running. The full rules are in the interface
 specification, section Resets.
 
 .. list-table::
@@ -416,8 +417,9 @@ asserted after every return from shift:
    muxes then switch to the functional clocks inside the reset.
 4. Run ``clk_core``, ``clk_mem`` and ``pclk``, and hold each reset low for
    at least four cycles of its own clock.
-5. Release the resets. Each domain leaves reset at the fourth rising edge of
-   its clock after release. The core then sweeps the cache, and software
+5. Release the resets. The registered outputs of each domain first leave
+   their reset values at the fifth rising edge of its clock after release
+   (section Resets). The core then sweeps the cache, and software
    sets up ``BIAS_BASE`` and ``CTRL`` as after a core reset.
 
 Test mode and scan enable

@@ -36,8 +36,9 @@ The block has three functional clock domains and one test clock.
      - Scan shift only. With ``test_mode`` at 1 it replaces all three
        functional clocks.
 
-Every clock must run while its domain is held in reset, because functional
-flops are reset synchronously.
+The cycle bounds of this document hold at these periods. Every clock must run
+while its domain is held in reset, because functional flops are reset
+synchronously.
 
 Clocks, resets and test
 -----------------------
@@ -446,8 +447,11 @@ Order
 Reads are dispatched in the order they were accepted. Device-path memory
 requests and host requests therefore leave in acceptance order. Memory
 requests of host-path reads after a no-data answer, and refills, go ahead of
-waiting dispatches. Responses leave in the order their data became available,
-not in request order, and the tag identifies each. The block merges nothing,
+waiting dispatches. Responses of one kind leave in the order their data
+became available (memory data in return order, host data in answer order),
+not in request order, and the tag identifies each. When both kinds wait, the
+scheduler issues them alternately, after the lines already in the six-line
+response queue. The block merges nothing,
 so every accepted read gives exactly one response, except reads lost in a core
 reset.
 
@@ -492,7 +496,9 @@ checked as a set of rules.
   a completed write that cleared ``DEV_EN``, and before the next write that
   sets ``DEV_EN`` is issued.
 - A read must take the host path when it is accepted after ``FLIP_START`` of
-  its page completes and before the matching ``FLIP_COMMIT`` completes.
+  its page completes and before the matching ``FLIP_COMMIT`` write starts. A
+  read accepted during that write may also take the device path when the
+  page's new bias bit is 1.
 - A read must take the host path when its page's bias bit in the table is 0.
 - A read of a device-bias page with ``DEV_EN`` at 1 may take either path.
 - In the workload of section Throughput every read must take the device path.
@@ -622,6 +628,9 @@ bits computed from the received data.
 The line status is the worst of its eight words (uncorrectable, then
 corrected, then good), and maps to response status 2, 1 and 0.
 
+The path rules on the bias table's bits assume at most two bit errors per
+refill word. A word with more is installed as the decoder gives it.
+
 Registers
 =========
 
@@ -680,7 +689,9 @@ after the core has applied it or refused it. ``CTRL`` and ``BIAS_BASE`` read
 the value of the last command that completed without error. The core domain
 keeps its own copies, which decide what reads do.
 
-- ``CTRL`` reads 0 after an APB reset and after ``CORE_UP`` falls.
+- ``CTRL`` reads 0 after an APB reset and from the fall of
+  ``STATUS.CORE_UP``. It also reads 0 after a ``CTRL`` write that the core
+  reset caught and that completed without error.
 - ``BIAS_BASE`` reads 0 after an APB reset. It keeps its value across a core
   reset, although the core copy is cleared (section Resets).
 - ``STATUS.CORE_UP`` is 1 when the core domain is out of reset and its cache
@@ -735,7 +746,8 @@ APB transfer rules
      - after the core, no error
      - Applied before ``pready``.
 
-"At once" means without the core handshake, after the normal wait state. A
+"At once" means without the core handshake, after one wait state, or two when
+the transfer starts in the cycle after a command write completes. A
 command write that reaches the core completes within 32 ``pclk`` cycles while
 ``CORE_UP`` stays 1. The core refuses only the flip cases in the table, which
 it decides from its own tracker, so a stale ``FLIP_FREE`` can never make a
@@ -762,7 +774,7 @@ A commit is applied in this order before its write completes:
 2. The page's set is read and every way holding the entry is invalidated.
 3. The tracker entry is released two core cycles after the invalidation.
 
-After the commit completes, the next lookup of any page of that entry misses
+From the tracker release on, the next lookup of any page of that entry misses
 and takes the host path. Its refill is made after step 1 and reads the new
 word, so the device path is taken again only with the new bias. Other pages of
 the entry take the host path until that refill installs. Flips of other pages
@@ -802,8 +814,11 @@ prints ``FIGURE accept_lost_per_port_cycle N``, the lost cycles divided by the
 macro cycles of the installs and the commit, and N must be 1.00.
 
 Host-path reads are limited by the snoop entries. Their rate is at most
-``SNOOP_ENTRIES`` divided by the time an entry is held, which is about the
-host round trip for both kinds of answer.
+``SNOOP_ENTRIES`` divided by the time an entry is held. An entry is held for
+the host round trip plus about 7 core cycles. Answers with data that arrive
+in consecutive cycles hold their entries longer, because the single-ported
+host buffer takes every write before any read, so answers with data carry at
+most one line every two core cycles.
 
 Requests that meet
 ==================
@@ -830,9 +845,10 @@ either outcome.
        accepted before takes either path, and a device-path read already
        dispatched completes from memory.
    * - Read against ``FLIP_COMMIT`` of its page
-     - A read accepted before the commit completes takes the host path. A read
-       accepted after it takes the host path until a refill made after the
-       commit has installed the entry, and then follows the new bias.
+     - A read accepted before the commit's write starts takes the host path.
+       A read accepted later takes the host path until a refill made after
+       step 1 of the commit has installed the entry, and then follows the new
+       bias.
    * - Refill against a commit on its entry
      - A refill in flight when the commit starts installs nothing. A refill
        started after step 1 of the commit installs the new word. No read
@@ -875,10 +891,11 @@ Each domain has its own reset, asserted asynchronously and released through a
 synchronizer. The synchronizer's output passes through two more flops before
 it reaches any synchronous reset or clock gate enable, so that both edges of
 the reset reach the logic as timed paths. A domain is therefore in reset from
-the third rising edge of its clock after its reset falls until the fourth
-rising edge after it rises. A reset must be held low for at least four cycles
-of its own clock. No port of a domain accepts a transfer while the domain is
-in reset:
+the third rising edge of its clock after its reset falls to the fourth rising
+edge after it rises, both included, so registered outputs first leave their
+reset values at the fifth edge after the rise. A reset must be held low for
+at least four cycles of its own clock. No port of a domain accepts a transfer
+while the domain is in reset:
 ``lnk_req_ready`` and ``lnk_hrsp_ready`` are 0 and ``lnk_rsp_valid`` and
 ``lnk_hreq_valid`` are 0 during a core reset, ``mem_req_valid`` is 0 during a
 memory reset, and ``apb_pready`` is 0 during an APB reset. Returns presented
@@ -930,14 +947,19 @@ Memory reset alone
   with data completes it with status 0. An answer without data completes it
   with status 3 while the memory domain is down, and with a memory read once
   it is up again.
-- A read that reaches dispatch while the memory domain is down completes with
-  status 3 and sends no host or memory request. No refill starts.
-- A read dispatched around the reset may complete either with its memory data
-  or with status 3 (the order is free).
+- A device-path read that reaches dispatch while the memory domain is down
+  completes with status 3 and sends no memory request. A host-path read sends
+  its host request and then completes as a read waiting for its host answer
+  (above). No refill starts.
+- A return taken up to 140 core cycles before ``rst_mem_n`` falls may still
+  be lost, and its read then completes with status 3. An earlier return is
+  kept. An answer without data that arrives after ``lnk_req_ready`` has risen
+  again gives a memory read.
 - ``lnk_req_ready`` falls within 12 core cycles after ``rst_mem_n`` falls.
   The path is three ``clk_mem`` edges (the reset's own entry), a two-flop
   synchronizer and three core registers, at most 9 cycles, and the rest is
-  margin for the clock phase.
+  margin for the clock phase. At other clock periods, ``lnk_req_ready``
+  falls within four ``clk_mem`` cycles plus eight core cycles.
 - ``lnk_req_ready`` and ``MEM_UP`` are 0 until the memory domain is out of
   reset and both FIFOs are aligned again. ``mem_req_valid`` stays 0 until
   then, so a return presented in the first ``clk_mem`` cycle after release

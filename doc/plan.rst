@@ -530,9 +530,13 @@ Snoop entries
 
 ``SNOOP_ENTRIES`` is 16, set after the first synthesis from the accepted range
 of 16 to 48 (section Instance counts). Host-path bandwidth is the entry count
-divided by the time an entry is held, which is the host round trip plus a few
-cycles for either kind of answer (section Host path). With a host round trip
-of 200 core cycles, for example, 16 entries carry 0.08 lines a cycle.
+divided by the time an entry is held. An entry is held for the host round
+trip plus about 7 core cycles, for either kind of answer (section Host path).
+With a host round trip of 200 core cycles, for example, 16 entries carry
+0.08 lines a cycle. Answers with data that arrive in consecutive cycles hold
+their entries longer, because the single-ported host buffer takes every
+write before any read (section Merge and response), so answers with data
+carry at most one line every two core cycles.
 
 Decision cycle
 --------------
