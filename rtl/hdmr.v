@@ -161,6 +161,7 @@ module hdmr #(
     ) u_lookup (
         .clk               (gclk_lookup),
         .rst               (rst_core),
+        .scan_en           (scan_en),
         .req_valid         (req_valid),
         .req_tag           (req_tag),
         .req_line          (req_line),
