@@ -33,7 +33,7 @@ BENCH_RUNS_DEFAULT := +test=workload +test=hostmix +test=flips +test=apb +test=b
 BENCH_RUNS_READ    := import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))
 BENCH_DESIGN_OWN   := $(filter design.json ./design.json,$(BENCH_DESIGN))
 
-.PHONY: bench bench-build bench-run bench-clean bench-probe bench-probe-copy bench-probe-both bench-commit bench-gate-cases
+.PHONY: bench bench-build bench-run bench-clean bench-probe bench-probe-copy bench-probe-both bench-commit bench-install bench-gate-cases
 
 bench: bench-build
 	@python3 -c '$(BENCH_RUNS_READ)' '$(BENCH_DESIGN)' 2>/dev/null > $(BENCH_DIR)/runs.txt; \
@@ -112,14 +112,42 @@ $(BENCH_COMMIT_BIN): $(BENCH_RTL) $(BENCH_COMMIT) $(wildcard $(BENCH_SOURCE)/tb/
 	  $(BENCH_MODELS) $(BENCH_ICG) $(BENCH_RTL) $(BENCH_COMMIT) > $(@D)/build.log 2>&1 \
 	  || (tail -n 40 $(@D)/build.log; exit 1)
 
-# GATE CASES
-# Each case builds the release 1.2 copy with one fault in the lookup macro clock gating and
-# passes only when its check fails on it: the gate probe on an install that keeps the bias
-# held set, the commit bench on a tag gate without the commit read.
+# INSTALL BENCH
+# A directed bench with its own top. Prefetch and demand refills install into one set that
+# still has invalid ways, and both entries must stay cached. BENCH_INSTALL_ARGS passes
+# plusargs such as +separate_sets.
+BENCH_INSTALL      := $(call bench_path,tb/hdmr_install_tb.sv)
+BENCH_INSTALL_BIN  := $(BENCH_DIR)/install/Vhdmr_install_tb
+BENCH_INSTALL_ARGS ?=
+
+bench-install: $(BENCH_INSTALL_BIN)
+	@start=$$(date +%s.%N); \
+	$(BENCH_INSTALL_BIN) $(BENCH_INSTALL_ARGS) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/install/install.log 2>&1; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	if [ "$$(grep -v '^- ' $(BENCH_DIR)/install/install.log | tail -n 1)" = "BENCH PASS" ] && \
+	   ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(BENCH_DIR)/install/install.log; then \
+	  result=PASS; else result=FAIL; fi; \
+	printf '%-24s %s %6.2f s\n' install $$result $$seconds; \
+	grep '^case [12]:' $(BENCH_DIR)/install/install.log; \
+	if [ $$result = FAIL ]; then grep '^ERROR' $(BENCH_DIR)/install/install.log | head -n 5; exit 1; fi
+
+$(BENCH_INSTALL_BIN): $(BENCH_RTL) $(BENCH_INSTALL) $(wildcard $(BENCH_SOURCE)/tb/*.sv) $(BENCH_MODELS) $(BENCH_ICG)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(BENCH_JOBS) \
+	  --top-module hdmr_install_tb -Mdir $(@D) -o Vhdmr_install_tb -I$(BENCH_SOURCE) \
+	  $(BENCH_MODELS) $(BENCH_ICG) $(BENCH_RTL) $(BENCH_INSTALL) > $(@D)/build.log 2>&1 \
+	  || (tail -n 40 $(@D)/build.log; exit 1)
+
+# CASES
+# Each case builds a copy of the sources with one fault and passes only when its check
+# fails on it: the gate probe on an install that keeps the bias held set, the commit bench
+# on a tag gate without the commit read, and the install bench on an install way fixed
+# when the refill starts.
 bench-gate-cases:
 	@status=0; \
 	sh tests/cases/gate_install_keeps_held.sh $(BENCH_DIR)/gate_install_keeps_held || status=1; \
 	sh tests/cases/gate_no_commit_read.sh $(BENCH_DIR)/gate_no_commit_read || status=1; \
+	sh tests/cases/install_way_at_start.sh $(BENCH_DIR)/install_way_at_start || status=1; \
 	exit $$status
 
 bench-run: $(BENCH_BIN)

@@ -238,7 +238,8 @@ end;
 -- CLOCK CYCLE
 -- request: page entering L0 at this edge. arrival: refill return seen in
 -- this cycle. prefetch: entry of a prefetch started in this cycle. book:
--- port user booked in this cycle. victim: way an install writes.
+-- port user booked in this cycle. victim: way an install writes, an invalid
+-- one while the set has one.
 ruleset request : RequestChoice; arrival : 0..2; prefetch : Choice; book : PortOp; victim : WayId do
   rule "cycle"
     (request <= OTHER -> portNext = IDLE)
@@ -252,6 +253,8 @@ ruleset request : RequestChoice; arrival : 0..2; prefetch : Choice; book : PortO
     & ((book = IDLE & commit != READING) ->
          (commit != READ_WAIT & installs[DEMAND].phase != WAITING & installs[PREFETCH].phase != WAITING))
     & (victim != 0 -> portNow = INSTALL_DEMAND | portNow = INSTALL_PREFETCH)
+    & ((portNow = INSTALL_DEMAND | portNow = INSTALL_PREFETCH) & (exists w : WayId do !tags[w].valid endexists)
+         -> !tags[victim].valid)
   ==>
   var nextL0 : Stage0;
       nextL1 : Stage1;

@@ -79,13 +79,18 @@ module lookup #(
 
     // REFILL RECORDS
     // One demand and one prefetch refill may be outstanding, each with the
-    // entry it serves.
+    // entry it serves and the valid ways of its set.
 
     wire        demand_start;
     wire        prefetch_start;
     wire [21:0] l2_entry;
     wire [21:0] l2_next_entry;
-    wire [1:0]  demand_way;
+    wire [7:0]  start_set;
+    wire [WAYS-1:0] start_ways;
+    wire [7:0]  op_set;
+    wire        install_data;
+    reg  [WAYS-1:0] tag_write;
+    wire [1:0]  round_robin_next;
     wire        demand_taken;
     wire        prefetch_taken;
     wire        demand_install_go;
@@ -118,7 +123,7 @@ module lookup #(
         .start           (demand_start),
         .start_entry     (l2_entry),
         .start_base      (bias_base),
-        .start_way       (demand_way),
+        .start_ways      (start_ways),
         .taken           (demand_taken),
         .stale_valid     (stale_valid),
         .stale_entry     (commit_entry),
@@ -126,6 +131,10 @@ module lookup #(
         .rsp_word        (refill_rsp_word),
         .rsp_poison      (refill_rsp_poison),
         .install_go      (demand_install_go),
+        .write_set       (op_set),
+        .write_ways      (tag_write),
+        .write_valid     (install_data),
+        .victim          (round_robin_next),
         .busy            (demand_busy),
         .queued          (demand_queued),
         .install_pending (demand_install),
@@ -143,7 +152,7 @@ module lookup #(
         .start           (prefetch_start),
         .start_entry     (l2_next_entry),
         .start_base      (bias_base),
-        .start_way       (round_robin_q),
+        .start_ways      (start_ways),
         .taken           (prefetch_taken),
         .stale_valid     (stale_valid),
         .stale_entry     (commit_entry),
@@ -151,6 +160,10 @@ module lookup #(
         .rsp_word        (refill_rsp_word),
         .rsp_poison      (refill_rsp_poison),
         .install_go      (prefetch_install_go),
+        .write_set       (op_set),
+        .write_ways      (tag_write),
+        .write_valid     (install_data),
+        .victim          (round_robin_next),
         .busy            (prefetch_busy),
         .queued          (prefetch_queued),
         .install_pending (prefetch_install),
@@ -190,13 +203,12 @@ module lookup #(
     wire [1:0]  install_way = demand_install ? demand_victim : prefetch_victim;
     wire [63:0] install_word = demand_install ? demand_word : prefetch_word;
 
-    wire [7:0] op_set = sweeping ? sweep_set_q : (inval_pend ? commit_entry[7:0] : install_entry[7:0]);
+    assign op_set = sweeping ? sweep_set_q : (inval_pend ? commit_entry[7:0] : install_entry[7:0]);
     wire [7:0] port_set = req_valid ? req_line[19:12] : op_set;
 
-    wire        install_data = ~sweeping & ~inval_pend;
+    assign install_data = ~sweeping & ~inval_pend;
     wire [31:0] tag_wdata = install_data ? {17'd0, 1'b1, install_entry[21:8]} : 32'd0;
 
-    reg [WAYS-1:0] tag_write;
     reg [WAYS-1:0] bias_write;
 
     always @(*) begin
@@ -278,6 +290,58 @@ module lookup #(
             );
         end
     endgenerate
+
+    // VALID WAYS RECORD
+    // A copy of the valid bit of every tag word. Each tag write is
+    // registered and copied here at the next edge, which keeps the row
+    // decode and the record gates off the tag gate enable. A refill reads
+    // the ways of its set here when it starts, because the prefetch's set is
+    // never read from the macros.
+
+    localparam SETS = 256;
+
+    reg  [WAYS-1:0] record_write_q;    // ways written in the last cycle
+    reg  [7:0]      record_set_q;
+    reg             record_valid_q;    // valid bit they were given
+    wire [WAYS-1:0] record_clk;
+    wire [WAYS-1:0] record_ways;
+
+    // No reset, so that the sweep writes made while the core reset is held
+    // reach the record as well
+    always @(posedge clk) begin
+        record_write_q <= tag_write;
+        record_set_q <= op_set;
+        record_valid_q <= install_data;
+    end
+
+    generate
+        for (m = 0; m < WAYS; m = m + 1) begin : g_record
+            reg [SETS-1:0] valid_q;
+            integer        s;
+
+            clock_gate u_record_gate (
+                .clk         (clk),
+                .enable      (record_write_q[m]),
+                .test_enable (scan_en),
+                .gclk        (record_clk[m])
+            );
+
+            always @(posedge record_clk[m]) begin
+                for (s = 0; s < SETS; s = s + 1) begin
+                    if (record_set_q == s[7:0])
+                        valid_q[s] <= record_valid_q;
+                end
+            end
+
+            assign record_ways[m] = valid_q[start_set];
+        end
+    endgenerate
+
+    // The write still on its way into the record is forwarded here, and the
+    // write of the start cycle by the refill record itself.
+    wire [WAYS-1:0] record_pending = record_write_q & {WAYS{record_set_q == start_set}};
+
+    assign start_ways = (record_ways & ~record_pending) | (record_pending & {WAYS{record_valid_q}});
 
     // TAG AND BIAS MACROS
 
@@ -419,12 +483,10 @@ module lookup #(
 
     reg [WAYS-1:0] way_hit;
     reg [WAYS-1:0] way_device;
-    reg [WAYS-1:0] way_valid;
     reg [7:0]      group_bit;
 
     always @(*) begin
         for (w = 0; w < WAYS; w = w + 1) begin
-            way_valid[w] = tag_rdata[w][14];
             way_hit[w] = tag_rdata[w][14] & (tag_rdata[w][13:0] == l1_compare_q);
             for (g = 0; g < 8; g = g + 1)
                 group_bit[g] = |(bias_rdata[w][8*g +: 8] & l1_low_q);
@@ -436,10 +498,6 @@ module lookup #(
     wire device = |way_device;
     wire host = ~device | flip_match | ~dev_enable;
 
-    // Victim for a demand refill
-    wire       has_free_way = ~&way_valid;
-    wire [1:0] free_way = ~way_valid[0] ? 2'd0 : (~way_valid[1] ? 2'd1 : (~way_valid[2] ? 2'd2 : 2'd3));
-
     // L2 REGISTERS
 
     reg         dec_valid_q;
@@ -448,8 +506,6 @@ module lookup #(
     reg  [33:0] dec_line_q;
     reg         l2_miss_q;
     reg         l2_upper_q;
-    reg         l2_has_free_q;
-    reg  [1:0]  l2_free_way_q;
     reg  [21:0] l2_next_entry_q;
 
     always @(posedge clk) begin
@@ -472,13 +528,6 @@ module lookup #(
         dec_tag_q <= l1_tag_q;
         dec_line_q <= l1_line_q;
         l2_next_entry_q <= l1_line_q[33:12] + 22'd1;
-    end
-
-    always @(posedge clk) begin
-        if (l1_valid_q) begin
-            l2_has_free_q <= has_free_way;
-            l2_free_way_q <= free_way;
-        end
     end
 
     always @(posedge clk) begin
@@ -508,7 +557,10 @@ module lookup #(
 
     assign demand_start = l2_miss_q & dev_enable & ~demand_busy & ~prefetch_holds_entry;
     assign prefetch_start = prefetch_trigger & ~demand_holds_next;
-    assign demand_way = l2_has_free_q ? l2_free_way_q : round_robin_q;
+
+    // A miss and an upper-half hit never share L2, so one record read
+    // serves both starts
+    assign start_set = l2_miss_q ? l2_entry[7:0] : l2_next_entry_q[7:0];
 
     always @(posedge clk) begin
         if (rst) begin
@@ -523,11 +575,15 @@ module lookup #(
             last_entry_q <= l2_entry;
     end
 
+    // Victim of an install into a full set. The records choose one cycle
+    // ahead, so they take the pointer after this cycle's install.
+    assign round_robin_next = install_go ? round_robin_q + 2'd1 : round_robin_q;
+
     always @(posedge clk) begin
         if (rst)
             round_robin_q <= 2'd0;
-        else if ((demand_start & ~l2_has_free_q) | prefetch_start)
-            round_robin_q <= round_robin_q + 2'd1;
+        else
+            round_robin_q <= round_robin_next;
     end
 
     // REFILL REQUEST OUTPUT

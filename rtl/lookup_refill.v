@@ -5,7 +5,7 @@ module lookup_refill (
     input         start,
     input  [21:0] start_entry,
     input  [14:0] start_base,
-    input  [1:0]  start_way,
+    input  [3:0]  start_ways,
     input         taken,
     input         stale_valid,
     input  [21:0] stale_entry,
@@ -13,6 +13,10 @@ module lookup_refill (
     input  [63:0] rsp_word,
     input         rsp_poison,
     input         install_go,
+    input  [7:0]  write_set,
+    input  [3:0]  write_ways,
+    input         write_valid,
+    input  [1:0]  victim,
     output        busy,
     output        queued,
     output        install_pending,
@@ -36,7 +40,8 @@ module lookup_refill (
     reg         install_q;         // same as S_INSTALL, drives the install select
     reg  [21:0] entry_q;
     reg  [14:0] base_q;
-    reg  [1:0]  way_q;
+    reg  [3:0]  ways_q;            // valid ways of the entry's set
+    reg  [1:0]  way_q;             // way the install writes
     reg  [63:0] word_q;
 
     wire stale_hit = stale_valid & (stale_entry == entry_q);
@@ -111,8 +116,24 @@ module lookup_refill (
         if (start) begin
             entry_q <= start_entry;
             base_q <= start_base;
-            way_q <= start_way;
         end
+    end
+
+    // INSTALL WAY
+    // The valid ways of the set follow every tag write to it from the start
+    // cycle on, that cycle's write included. The way is chosen one cycle
+    // ahead from the ways after this cycle's write, so that the install
+    // decode starts at a register.
+
+    wire [7:0] entry_set = start ? start_entry[7:0] : entry_q[7:0];
+    wire [3:0] written = write_ways & {4{write_set == entry_set}};
+    wire [3:0] ways_before = start ? start_ways : ways_q;
+    wire [3:0] ways_next = (ways_before & ~written) | (written & {4{write_valid}});
+    wire [1:0] free_way = ~ways_next[0] ? 2'd0 : (~ways_next[1] ? 2'd1 : (~ways_next[2] ? 2'd2 : 2'd3));
+
+    always @(posedge clk) begin
+        ways_q <= ways_next;
+        way_q <= (&ways_next) ? victim : free_way;
     end
 
     always @(posedge clk) begin
