@@ -114,7 +114,8 @@ $(BENCH_COMMIT_BIN): $(BENCH_RTL) $(BENCH_COMMIT) $(wildcard $(BENCH_SOURCE)/tb/
 
 # INSTALL BENCH
 # A directed bench with its own top. Prefetch and demand refills install into one set that
-# still has invalid ways, and both entries must stay cached. BENCH_INSTALL_ARGS passes
+# still has invalid ways, and both entries must stay cached. Fresh sets are then filled by
+# four demand misses each, and none of the four may be lost. BENCH_INSTALL_ARGS passes
 # plusargs such as +separate_sets.
 BENCH_INSTALL      := $(call bench_path,tb/hdmr_install_tb.sv)
 BENCH_INSTALL_BIN  := $(BENCH_DIR)/install/Vhdmr_install_tb
@@ -128,7 +129,7 @@ bench-install: $(BENCH_INSTALL_BIN)
 	   ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(BENCH_DIR)/install/install.log; then \
 	  result=PASS; else result=FAIL; fi; \
 	printf '%-24s %s %6.2f s\n' install $$result $$seconds; \
-	grep '^case [12]:' $(BENCH_DIR)/install/install.log; \
+	grep '^case [123]:' $(BENCH_DIR)/install/install.log; \
 	if [ $$result = FAIL ]; then grep '^ERROR' $(BENCH_DIR)/install/install.log | head -n 5; exit 1; fi
 
 $(BENCH_INSTALL_BIN): $(BENCH_RTL) $(BENCH_INSTALL) $(wildcard $(BENCH_SOURCE)/tb/*.sv) $(BENCH_MODELS) $(BENCH_ICG)

@@ -22,8 +22,12 @@ module hdmr_install_tb;
   localparam int MAX_OFFSET = 12;            // clk_mem cycles between the prefetch and the demand return
   localparam int OFFSET_REPEATS = 4;         // trials per offset, one for each way the victim pointer can hold
 
+  localparam int FILL_ROUNDS = 16;           // fresh sets filled by case 3
+
   localparam bit [13:0] TAG_TRIGGER = 14'h1000;
   localparam bit [13:0] TAG_DEMAND = 14'h2000;
+  localparam bit [13:0] TAG_FILL = 14'h3000;
+  localparam bit [13:0] TAG_SPACER = 14'h3800;
 
   // Lower-half pages start no prefetch, the upper-half page starts one
   localparam int PAGE_FIRST = 1;
@@ -677,6 +681,46 @@ module hdmr_install_tb;
     end
   endtask
 
+  // CASE 3, SET FILLED BY DEMAND MISSES
+  int    case3_lost = 0;
+  string case3_list = "";
+
+  // The install in a set of its own makes five installs a round, so a victim pointer that steps
+  // on every install is at a different way for the fourth fill install of each round.
+  task automatic fill_round(int round);
+    bit [21:0] spacer;
+    bit [21:0] entries[4];
+    int        errors_before;
+    string     where;
+    where = $sformatf("case 3 round %0d", round);
+    errors_before = errors;
+
+    if (next_set + 2 > 256) begin
+      fail($sformatf("%s: no fresh set left", where));
+      finish_run();
+    end
+    spacer = {TAG_SPACER + 14'(round), 8'(next_set)};
+    foreach (entries[k])
+      entries[k] = {TAG_FILL + 14'(4 * round + k), 8'(next_set + 1)};
+    next_set += 2;
+
+    demand_install(spacer, $sformatf("spacer of %s", where));
+
+    // Four installs into the fresh set
+    foreach (entries[k])
+      demand_install(entries[k], $sformatf("entry %0d of %s", k, where));
+
+    // Read all four again
+    foreach (entries[k])
+      expect_path(line_of(entries[k], PAGE_CHECK, 0), PATH_DEVICE, $sformatf("%s: read of entry %0d", where, k));
+    wait_refills_done();
+
+    if (errors != errors_before) begin
+      case3_lost++;
+      case3_list = {case3_list, $sformatf(" %0d", round)};
+    end
+  endtask
+
   // MAIN
   initial begin
     int    waited;
@@ -719,6 +763,8 @@ module hdmr_install_tb;
     for (int offset = 1; offset <= MAX_OFFSET; offset++)
       for (int repeat_index = 0; repeat_index < OFFSET_REPEATS; repeat_index++)
         overtake_trial(trial++, offset);
+    for (int round = 0; round < FILL_ROUNDS; round++)
+      fill_round(round);
 
     repeat (50) @(posedge clk_core);
     if (reads.size() != 0 || answers.size() != 0 || memory_reads.size() != 0)
@@ -735,6 +781,8 @@ module hdmr_install_tb;
              case1_lost != 0 ? {" (repetitions", case1_list, ")"} : "");
     $display("case 2: %0d trials, demand refill returned %0d to %0d clk_mem cycles after the prefetch, %0d with an entry lost (per offset:%s)",
              case2_trials, offset_low, offset_high, case2_failed, offsets);
+    $display("case 3: %0d sets filled with four entries each, %0d with an entry lost%s", FILL_ROUNDS, case3_lost,
+             case3_lost != 0 ? {" (rounds", case3_list, ")"} : "");
     $display("refills: %0d demand, %0d prefetch, %0d second demand refills of cached entries",
              demand_refills, prefetch_refills, second_refills);
     $display("reads: %0d, %0d on the device path, %0d on the host path (%0d of them of cached entries)",
