@@ -18,7 +18,7 @@ DONT_USE_PLACE  = $(filter-out SDF*,$(DONT_USE))
 export TOP := $(DESIGN)
 export BUILD_DIR FLOW_DIR PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS MACRO_LIBS LIB_FILES
 export DONT_USE DONT_USE_PLACE TIEHI_CELL TIELO_CELL BUFFER_CELL SNOOP_ENTRIES RTL_FILES
-export SITE TAP_CELL TARGET_UTIL PLACE_DENSITY UTIL_BAND MIN_ROUTING_LAYER MAX_ROUTING_LAYER SDC_FILE
+export SITE TAP_CELL PLACE_DENSITY UTIL_BAND MIN_ROUTING_LAYER MAX_ROUTING_LAYER SDC_FILE
 export QT_QPA_PLATFORM := offscreen
 
 YOSYS    = yosys
@@ -45,7 +45,7 @@ FORCE:
 FLOW_COMMON = flow/config.mk flow/init.tcl
 
 $(eval $(call signature,synth,$(RTL_FILES) flow/synth.tcl flow/unit_cells.py flow/config.mk,$(SNOOP_ENTRIES) $(DONT_USE) $(LIB_GROUPS)))
-$(eval $(call signature,floorplan,$(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON),$(TARGET_UTIL)))
+$(eval $(call signature,floorplan,$(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON),))
 $(eval $(call signature,pdn,$(BUILD_DIR)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON),))
 $(eval $(call signature,scan,$(BUILD_DIR)/2_2_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON),))
 $(eval $(call signature,place,$(BUILD_DIR)/2_3_scan.odb flow/place.tcl flow/report.tcl $(SDC_FILE) $(FLOW_COMMON),$(PLACE_DENSITY) $(DONT_USE_PLACE)))
@@ -129,17 +129,27 @@ ci-flow: stitch
 clean-flow:
 	rm -rf $(BUILD_DIR)/sig $(BUILD_DIR)/*.odb $(BUILD_DIR)/1_synth.v
 
-# RELEASE 1.1
-include mk/eco1/eco1.mk
+# RELEASED BENCH
+# The released bench is tb/ with eco/accept_test.patch, which adds the accept sequence to
+# the bench and to its reference model. It is kept patched in a copy with the RTL, so that
+# tb/ stays as it is, and the copy's design description names its files from the copy.
+SRC_DIR ?= $(BUILD_DIR)/src
 
-# RELEASE 1.2
-include mk/eco2/eco2.mk
+.PHONY: src
+
+$(SRC_DIR)/patched: $(RTL_FILES) $(wildcard tb/*.sv) eco/accept_test.patch design.json
+	@rm -rf $(SRC_DIR) && mkdir -p $(SRC_DIR)
+	cp -r rtl tb $(SRC_DIR)/
+	patch -p1 -d $(SRC_DIR) --no-backup-if-mismatch < eco/accept_test.patch
+	sed -i 's|`include "tb/|`include "$(SRC_DIR)/tb/|' $(SRC_DIR)/tb/*.sv
+	sed 's|build/hdmr/src/||' design.json > $(SRC_DIR)/design.json
+	@touch $@
+
+src: $(SRC_DIR)/patched
 
 # HAND-OFF VIEW SIGNATURE
-# The LEF, Liberty and SDC views of every release are written again when the view script
-# changes, as the stages are when theirs do.
+# The LEF, Liberty and SDC views are written again when the view script changes, as the
+# stages are when theirs do.
 $(eval $(call signature,views,flow/views.tcl,))
-VIEW_WRITTEN = $(addprefix $(BUILD_DIR)/$(DESIGN),.lef _ss.lib _ff.lib) $(addprefix $(VIEW_DIR)/$(DESIGN),_func.sdc _shift.sdc) \
-  $(addprefix $(ECO1_DIR)/$(DESIGN),.lef _ss.lib _ff.lib) $(addprefix $(ECO1_VIEW_DIR)/$(DESIGN),_func.sdc _shift.sdc) \
-  $(addprefix $(ECO2_DIR)/$(DESIGN),.lef _ss.lib _ff.lib) $(addprefix $(ECO2_VIEW_DIR)/$(DESIGN),_func.sdc _shift.sdc)
+VIEW_WRITTEN = $(addprefix $(BUILD_DIR)/$(DESIGN),.lef _ss.lib _ff.lib) $(addprefix $(VIEW_DIR)/$(DESIGN),_func.sdc _shift.sdc)
 $(VIEW_WRITTEN): $(BUILD_DIR)/sig/views.sig

@@ -73,7 +73,7 @@
   "bench": {
     "top": "hdmr_tb",
     "files": [
-      "tb/hdmr_tb.sv"
+      "build/hdmr/src/tb/hdmr_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -81,7 +81,7 @@
     "plusargs": [
       "+test=workload",
       "+test=hostmix",
-      "+test=flips",
+      "+test=flips +accept",
       "+test=apb",
       "+test=backpressure",
       "+test=memburst",
@@ -94,7 +94,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/hdmr_ref.sv",
+  "model": "build/hdmr/src/tb/hdmr_ref.sv",
   "macros": [
     "fakeram7_256x32",
     "fakeram_256x64",

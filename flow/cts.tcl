@@ -150,12 +150,41 @@ proc root_net {port} {
   }
 }
 
+# A gate whose output clocks only SRAM pins is a macro gate, which takes the place of the
+# SRAM's feed buffer below its region's tree. A regional gate is named after its region.
+proc drives_macros_only {inst} {
+  set loads 0
+  foreach iterm [[output_net $inst] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![[[$iterm getInst] getMaster] isBlock]} { return 0 }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
+# A gate inside a unit, on a regional gate's output, clocks registers of that region
+# (the lookup's valid-way record). Its own tree is hung on its region's tree after the
+# tree is built.
 set gates {}
+set macro_gates {}
+set unit_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
-  if {![regexp {u_gate_([a-z]+)} [$inst getName] -> name]} { error "clock gate [$inst getName] has no region" }
-  dict set gates $name $inst
+  if {[drives_macros_only $inst]} {
+    lappend macro_gates $inst
+    continue
+  }
+  if {[regexp {u_gate_([a-z]+)} [$inst getName] -> name]} {
+    dict set gates $name $inst
+    continue
+  }
+  lappend unit_gates $inst
 }
+foreach inst $unit_gates {
+  set source [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$source eq "NULL" || [$source getInst] ni [dict values $gates]} { error "clock gate [$inst getName] is not on a regional gate" }
+}
+puts "GATES [dict size $gates] regional, [llength $macro_gates] on SRAM clock pins, [llength $unit_gates] in units"
 if {[dict size $gates] != 5} { error "expected five regional gates, found [dict keys $gates]" }
 
 set core_net [root_net clk_core]
@@ -251,17 +280,45 @@ foreach inst [$block getInsts] {
   set region([$inst getName]) [[$iterm getNet] getName]
 }
 
+# UNIT GATES
+# Each unit gate moves to the centre of its registers and leaves its region's tree, and
+# the tree builder grows a tree below it. The tree builder cannot find a net whose name
+# has brackets, so the gate's output net takes a plain name.
+set unit_gate_sources {}
+foreach inst $unit_gates {
+  $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+  place_at $inst [sink_centre [output_net $inst] {}]
+  set clock_iterm [$inst findITerm CLK]
+  dict set unit_gate_sources [$inst getName] [[$clock_iterm getNet] getName]
+  $clock_iterm disconnect
+  set gated_net [output_net $inst]
+  set old_name [$gated_net getName]
+  $gated_net rename gclk_[regsub -all {[^A-Za-z0-9]+} [string map {.u_icg {}} [$inst getName]] _]
+  foreach name [array names region] {
+    if {$region($name) eq $old_name} { set region($name) [$gated_net getName] }
+  }
+  lappend tree_nets [$gated_net getName]
+}
+
 # SRAM CLOCKS
 # The tree builder puts the SRAMs on a tree of their own, clocked well apart from their
 # registers, so their clock pins are taken off before the tree. Afterwards each gets a
 # buffer of its own beside its pin, fed from the parent of the nearest leaf of its region,
 # so that it sits at the depth of the leaves without their wire.
+# A macro gate leaves the tree the same way, by its clock input, and keeps its SRAM pin.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni $clock_pins || [$iterm getNet] eq "NULL"} continue
-    lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [$driver getInst] in $macro_gates} {
+      set gate_clock [[$driver getInst] findITerm CLK]
+      lappend macro_clocks [list $iterm [[$gate_clock getNet] getName] [$driver getInst]]
+      $gate_clock disconnect
+      continue
+    }
+    lappend macro_clocks [list $iterm [[$iterm getNet] getName] {}]
     $iterm disconnect
   }
 }
@@ -302,7 +359,7 @@ proc outside_macro {macro x y} {
 set sram_count 0
 set sram_feeds {}
 foreach pair $macro_clocks {
-  lassign $pair iterm original
+  lassign $pair iterm original gate
   if {![info exists leaves($original)]} { error "no leaf of $original for [[$iterm getInst] getName]" }
   set pin [$iterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -318,6 +375,15 @@ foreach pair $macro_clocks {
     }
   }
   set parent [[[[[$block findNet $best] getFirstOutput] getInst] findITerm A] getNet]
+  if {$gate ne ""} {
+    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+    place_at $gate [outside_macro [$iterm getInst] $x $y]
+    [$gate findITerm CLK] connect $parent
+    lappend sram_feeds [list $gate $original]
+    puts [format "SRAM %s/%s on its gate %s from %s, whose leaf %s is %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$gate getName] [$parent getName] $best [ord::dbu_to_microns $distance]]
+    continue
+  }
   set net [new_clock_net clknet_sram_$sram_count]
   $iterm connect $net
   set feed [add_buffer BUFx4_ASAP7_75t_SL clkbuf_sram_$sram_count [outside_macro [$iterm getInst] $x $y] $parent $net]
@@ -331,6 +397,98 @@ foreach pair $macro_clocks {
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+proc region_register_means {} {
+  set values {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+      if {![info exists ::region($name)]} continue
+      dict lappend values $::region($name) [expr {[dict get $corners ss] * 1e12}]
+    }
+  }
+  return [dict map {name times} $values { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
+}
+
+# UNIT GATE FEEDS
+# A unit gate's tree is two or three buffers deep, so fed from the leaf level its
+# registers would come late. Each gate is fed from the net, among the nearest leaf of
+# its region and that leaf's ancestors, that brings the mean arrival of its registers
+# nearest the mean of the region's registers. This comes ahead of the tap balance, which
+# then sees the gates' load on their region's tree.
+proc unit_gate_arrival {gate} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set values {}
+  foreach name [unit_gate_leaves $gate] {
+    foreach pin [get_pins -of_objects [get_nets $name]] {
+      if {![get_property $pin is_register_clock]} continue
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+        if {[dict exists $corners ss]} { lappend values [expr {[dict get $corners ss] * 1e12}] }
+      }
+    }
+  }
+  if {![llength $values]} { error "no clock arrives at the registers of [$gate getName]" }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Leaf nets below a gate, found from its registers
+proc unit_gate_leaves {gate} {
+  set nets {}
+  foreach name [dict get $::unit_gate_registers [$gate getName]] {
+    dict set nets [[[[[ord::get_db_block] findInst $name] findITerm CLK] getNet] getName] 1
+  }
+  return [dict keys $nets]
+}
+
+sta::worst_slack_cmd max
+set unit_region_means [region_register_means]
+set unit_gate_registers {}
+foreach name [array names region] {
+  foreach inst $unit_gates {
+    if {$region($name) eq [[output_net $inst] getName]} { dict lappend unit_gate_registers [$inst getName] $name }
+  }
+}
+foreach inst $unit_gates {
+  set original [dict get $unit_gate_sources [$inst getName]]
+  set target [dict get $unit_region_means $original]
+  lassign [center $inst] x y
+  set nearest ""
+  set distance 1e30
+  dict for {name driver} $leaves($original) {
+    lassign [center $driver] driver_x driver_y
+    set d [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest $name
+    }
+  }
+  set candidates {}
+  set net [$block findNet $nearest]
+  while {$net ne "NULL"} {
+    lappend candidates $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set clock_iterm [$inst findITerm CLK]
+  set best ""
+  set trials {}
+  foreach net $candidates {
+    $clock_iterm connect $net
+    set arrival [unit_gate_arrival $inst]
+    lappend trials [format %.1f $arrival]
+    if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+      set best $net
+      set best_arrival $arrival
+    }
+    $clock_iterm disconnect
+  }
+  $clock_iterm connect $best
+  puts [format "UNIT GATE %s fed from %s: %.1f ps (region mean %.1f); from the leaf up %s ps" [$inst getName] [$best getName] \
+    $best_arrival $target [join $trials /]]
+}
 estimate_parasitics -placement
 
 # WIDE CLOCK NETS
@@ -553,25 +711,15 @@ foreach pass {1 2} {
 # 40 ps after their region's registers at this stage in the second full pass (the buffer
 # drives the macro's clock pin at a slew of about 56 ps), and the landing read clocks up to
 # 72 ps after them on its routed database, which cost hold on the read addresses. Each
-# SRAM's buffer now takes the size, of three, that brings its slow-corner arrival nearest
-# the mean of its region's registers. All buffers are sized alike for each trial, so that
-# three estimates serve; they stay on their parents, whose load hardly changes. Fed one
+# SRAM's buffer, or its macro gate, now takes the size, of three buffers or four gates,
+# that brings its slow-corner arrival nearest the mean of its region's registers. All feeds
+# are sized alike for each trial, so that four estimates serve; they stay on their
+# parents, whose load hardly changes. Fed one
 # level higher instead, they loaded the top nets of the landing and lookup trees and made
 # those regions 30 to 40 ps later (trial on the second full pass's placement).
-proc region_register_means {} {
-  set values {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    dict for {pin corners} $pins {
-      set name [[[sta::sta_to_db_pin $pin] getInst] getName]
-      if {![info exists ::region($name)]} continue
-      dict lappend values $::region($name) [expr {[dict get $corners ss] * 1e12}]
-    }
-  }
-  return [dict map {name times} $values { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
-}
 
 proc macro_arrival {feed} {
-  set net [[$feed findITerm Y] getNet]
+  set net [output_net $feed]
   foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
     if {[[sta::sta_to_db_pin $pin] isOutputSignal]} continue
     dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
@@ -584,28 +732,37 @@ proc macro_arrival {feed} {
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set region_means [region_register_means]
-set sram_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-foreach size $sram_sizes {
+
+# A macro gate takes one of four ICG sizes in the same way, in step with the buffers.
+set buffer_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set gate_sizes {ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+proc feed_sizes {feed} {
+  if {[string match ICG* [[$feed getMaster] getName]]} { return $::gate_sizes }
+  return $::buffer_sizes
+}
+foreach trial {0 1 2 3} {
   foreach pair $sram_feeds {
-    [lindex $pair 0] swapMaster [[ord::get_db] findMaster $size]
+    set feed [lindex $pair 0]
+    $feed swapMaster [[ord::get_db] findMaster [lindex [feed_sizes $feed] $trial]]
   }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   foreach pair $sram_feeds {
-    dict set sram_trial [[lindex $pair 0] getName] $size [macro_arrival [lindex $pair 0]]
+    dict set sram_trial [[lindex $pair 0] getName] $trial [macro_arrival [lindex $pair 0]]
   }
 }
 foreach pair $sram_feeds {
   lassign $pair feed original
   set target [dict get $region_means $original]
   set best ""
-  foreach size $sram_sizes {
-    set arrival [dict get $sram_trial [$feed getName] $size]
-    if {$best eq "" || abs($arrival - $target) < abs([dict get $sram_trial [$feed getName] $best] - $target)} { set best $size }
+  foreach trial {0 1 2 3} {
+    set arrival [dict get $sram_trial [$feed getName] $trial]
+    if {$best eq "" || abs($arrival - $target) < abs([dict get $sram_trial [$feed getName] $best] - $target)} { set best $trial }
   }
-  $feed swapMaster [[ord::get_db] findMaster $best]
-  puts [format "SRAM FEED %s %s: %.1f ps with BUFx4, %.1f with BUFx8, %.1f with BUFx12; region mean %.1f" [$feed getName] $best \
-    {*}[lmap size $sram_sizes {dict get $sram_trial [$feed getName] $size}] $target]
+  set sizes [feed_sizes $feed]
+  $feed swapMaster [[ord::get_db] findMaster [lindex $sizes $best]]
+  puts [format "SRAM FEED %s %s: %s ps with %s; region mean %.1f" [$feed getName] [lindex $sizes $best] \
+    [join [lmap trial {0 1 2 3} {format %.1f [dict get $sram_trial [$feed getName] $trial]}] /] [join $sizes /] $target]
 }
 
 global_connect

@@ -24,15 +24,13 @@ foreach inst [$block getInsts] {
 # OUTLINE
 # The die is an L: a square box of side 2*half with its north-east quarter cut away for the
 # link layer's replay block. The core keeps a margin from every edge, the notch's too, so its
-# area is (half - 2*margin) * (3*half - 2*margin). Half the side is rounded up to 2.16 um,
-# the common multiple of the row height and the M4 pitch, so that rows, macros and the
-# notch corner share one grid.
+# area is (half - 2*margin) * (3*half - 2*margin). The outline was fixed at RTL freeze at the
+# side that 53% utilization gave then, 237.60 um, and cells added since raise the
+# utilization instead. Half the side is a multiple of 2.16 um, the common multiple of the
+# row height and the M4 pitch, so that rows, macros and the notch corner share one grid.
 set margin 2.16
 set grid 2.16
-set utilization [expr {$::env(TARGET_UTIL) / 100.0}]
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-set root [expr {sqrt(64 * $margin * $margin - 12 * (4 * $margin * $margin - $needed))}]
-set half [expr {ceil((8 * $margin + $root) / 6 / $grid) * $grid}]
+set half 118.80
 set side [expr {2 * $half}]
 set core_area [expr {($half - 2 * $margin) * (3 * $half - 2 * $margin)}]
 puts [format "OUTLINE side %.2f um, cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" \

@@ -12,21 +12,14 @@ CI_FUNCTION_JOBS ?= 7
 CI_FLOW_THREADS  ?= 8
 CI_LOG_DIR       ?= build/ci
 
-# The release 1.1 and 1.2 configurations' lock, design and bench checks run on their
-# patched copies, and the probes on the sources and on each copy, with the accept run among
-# the copies' runs. The release 1.2 copy also runs the directed commit bench, and the gate
-# cases must fail.
-ci-function: eco1-src eco2-src
+# The probes and the directed benches run on the sources, with the released bench and its
+# accept run read from the patched copy, and the cases must fail.
+ci-function: src
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff-ci || status=1; \
-	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(NUM_THREADS) --out build/signoff-ci-eco1 || status=1; \
-	signoff run $(ECO2_CONFIG) --only lock,design,bench -j $(NUM_THREADS) --out build/signoff-ci-eco2 || status=1; \
-	$(MAKE) --no-print-directory -f mk/bench.mk bench-probe-both BENCH_JOBS=$(NUM_THREADS) BENCH_DIR=build/tb-ci \
-	  BENCH_COPY=$(ECO1_SRC) || status=1; \
-	$(MAKE) --no-print-directory -f mk/bench.mk bench-probe-copy BENCH_JOBS=$(NUM_THREADS) BENCH_DIR=build/tb-ci-eco2 \
-	  BENCH_COPY=$(ECO2_SRC) || status=1; \
-	$(MAKE) --no-print-directory -f mk/bench.mk bench-commit BENCH_JOBS=$(NUM_THREADS) BENCH_DIR=build/tb-ci-eco2 \
-	  BENCH_SOURCE=$(ECO2_SRC) || status=1; \
+	$(MAKE) --no-print-directory -f mk/bench.mk bench-probe BENCH_JOBS=$(NUM_THREADS) BENCH_DIR=build/tb-ci || status=1; \
+	$(MAKE) --no-print-directory -f mk/bench.mk bench-commit BENCH_JOBS=$(NUM_THREADS) BENCH_DIR=build/tb-ci || status=1; \
+	$(MAKE) --no-print-directory -f mk/bench.mk bench-install BENCH_JOBS=$(NUM_THREADS) BENCH_DIR=build/tb-ci || status=1; \
 	$(MAKE) --no-print-directory -f mk/bench.mk bench-gate-cases BENCH_JOBS=$(NUM_THREADS) BENCH_DIR=build/tb-ci-cases || status=1; \
 	exit $$status
 

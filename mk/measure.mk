@@ -92,24 +92,3 @@ risk-paths-case: | $(LIB_FILES)
 	else \
 	  echo "case macro_gate_multicycle: the check did not fail on a tag macro gate"; exit 1; \
 	fi
-
-# RELEASE 1.1 ECO PICTURE
-# The cells that the ECO added, highlighted in a 12 um window around the changed register.
-ECO1_PICTURE ?= $(dir $(BUILD_DIR))eco1/pictures/eco_region.png
-
-.PHONY: eco1-picture
-
-eco1-picture: | $(LIB_FILES)
-	@mkdir -p $(dir $(ECO1_PICTURE))
-	INPUT_DB=$(dir $(BUILD_DIR))eco1/6_final.odb ECO_REGISTER=u_link_in.lnk_req_ready_reg IMAGE_FILE=$(ECO1_PICTURE) \
-	  $(OPENROAD) flow/eco1_picture.tcl
-
-# RELEASE 1.2 ECO PICTURE
-# The lookup quarter with the gates, the held-set flops and the copied cone highlighted.
-ECO2_PICTURE ?= $(dir $(BUILD_DIR))eco2/pictures/eco_lookup.png
-
-.PHONY: eco2-picture
-
-eco2-picture: | $(LIB_FILES)
-	@mkdir -p $(dir $(ECO2_PICTURE))
-	INPUT_DB=$(dir $(BUILD_DIR))eco2/6_final.odb IMAGE_FILE=$(ECO2_PICTURE) $(OPENROAD) flow/eco2_picture.tcl

@@ -13,9 +13,7 @@ VIEW_CORNER_CASE_DIR ?= $(BUILD_DIR)/cases/views_slow_fast
 
 .PHONY: views check-views check-views-case
 
-# The views of releases 1.1 and 1.2 come from each ECO's database, in a folder of their own
-# (mk/eco1/eco1.mk, mk/eco2/eco2.mk).
-views: $(HANDOFF) eco1-views eco2-views
+views: $(HANDOFF)
 
 $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
 

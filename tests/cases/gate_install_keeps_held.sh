@@ -3,19 +3,16 @@ folder=$1
 test -n "$folder" || exit 1
 
 # PATCHED COPY
-# Release 1.2 with an install that leaves the bias held set valid. A request to the held set
+# The RTL with an install that leaves the bias held set valid. A request to the held set
 # after an install then finds the bias macros unclocked, with the old word of the install's
 # write cycle on the written way, so the gate probe must fail on the copy.
 rm -rf "$folder"
-make --no-print-directory eco2-src ECO2_DIR="$folder" || exit 1
+make --no-print-directory src SRC_DIR="$folder/src" || exit 1
 patch -p1 -d "$folder/src" --no-backup-if-mismatch < tests/cases/gate_install_keeps_held.patch || exit 1
 if grep -q "end else if (install_go) begin" "$folder/src/rtl/lookup.v"; then
   echo "lookup.v did not change"
   exit 1
 fi
-
-# The copy's description must name its files from the copy, wherever the folder is
-sed 's|build/eco2/src/||' eco/design_eco2.json > "$folder/src/design.json"
 
 # PROBE
 if make --no-print-directory -f mk/bench.mk bench-probe BENCH_SOURCE="$folder/src" BENCH_DIR="$folder/tb"; then

@@ -3,20 +3,17 @@ folder=$1
 test -n "$folder" || exit 1
 
 # PATCHED COPY
-# Release 1.2 without the commit read in the tag gate. A commit's set read that follows a
+# The RTL without the commit read in the tag gate. A commit's set read that follows a
 # request to another set then compares the entry with that set's tags, invalidates nothing,
 # and the committed page keeps its old device bias once the tracker releases it. The commit
 # bench must fail on the copy at the read of that page.
 rm -rf "$folder"
-make --no-print-directory eco2-src ECO2_DIR="$folder" || exit 1
+make --no-print-directory src SRC_DIR="$folder/src" || exit 1
 patch -p1 -d "$folder/src" --no-backup-if-mismatch < tests/cases/gate_no_commit_read.patch || exit 1
 if grep -q "inval_read_go | tag_any_write" "$folder/src/rtl/lookup.v"; then
   echo "lookup.v did not change"
   exit 1
 fi
-
-# The copy's description must name its files from the copy, wherever the folder is
-sed 's|build/eco2/src/||' eco/design_eco2.json > "$folder/src/design.json"
 
 # COMMIT BENCH
 if make --no-print-directory -f mk/bench.mk bench-commit BENCH_SOURCE="$folder/src" BENCH_DIR="$folder/tb"; then
