@@ -114,9 +114,9 @@ $(BENCH_COMMIT_BIN): $(BENCH_RTL) $(BENCH_COMMIT) $(wildcard $(BENCH_SOURCE)/tb/
 
 # INSTALL BENCH
 # A directed bench with its own top. Prefetch and demand refills install into one set that
-# still has invalid ways, and both entries must stay cached. Fresh sets are then filled by
-# four demand misses each, and none of the four may be lost. BENCH_INSTALL_ARGS passes
-# plusargs such as +separate_sets.
+# still has invalid ways, and both entries must stay cached. Every set is then filled to four
+# entries by demand misses, once on top of those entries and twice more after a core reset,
+# and no entry may be lost. BENCH_INSTALL_ARGS passes plusargs such as +separate_sets.
 BENCH_INSTALL      := $(call bench_path,tb/hdmr_install_tb.sv)
 BENCH_INSTALL_BIN  := $(BENCH_DIR)/install/Vhdmr_install_tb
 BENCH_INSTALL_ARGS ?=

@@ -7,27 +7,30 @@ module hdmr_install_tb;
 
   localparam bit [11:0] ADDR_CTRL = 12'h004;
   localparam bit [11:0] ADDR_BIAS_BASE = 12'h008;
+  localparam bit [11:0] ADDR_STATUS = 12'h00C;
 
   localparam bit [14:0] TABLE_BASE = 15'h0011;
   localparam real DRIVE_SKEW = 0.1;
   localparam int MEMORY_LATENCY = 20;        // clk_mem cycles
   localparam int HOST_DELAY = 10;            // core cycles
   localparam int INSTALL_WAIT = 64;          // core cycles from a refill return to the next read
+  localparam int FILL_WAIT = 32;             // the same in case 3, shorter for its run time
   localparam int SETTLE_CYCLES = 300;        // core cycles from the prefetch return to the reads of both entries
   localparam int REFILL_TIMEOUT = 2000;      // core cycles
-  localparam longint WATCHDOG_CYCLES = 400000;
+  localparam longint WATCHDOG_CYCLES = 1500000;
   localparam longint NOT_DUE = 64'h7FFF_FFFF_FFFF_FFFF;
 
   localparam int PREFETCH_REPEATS = 16;
   localparam int MAX_OFFSET = 12;            // clk_mem cycles between the prefetch and the demand return
   localparam int OFFSET_REPEATS = 4;         // trials per offset, one for each way the victim pointer can hold
 
-  localparam int FILL_ROUNDS = 16;           // fresh sets filled by case 3
+  localparam int SETS = 256;
+  localparam int WAYS = 4;
+  localparam int FILLS = 3;                  // fills of every set by case 3, the later ones after a core reset
 
   localparam bit [13:0] TAG_TRIGGER = 14'h1000;
   localparam bit [13:0] TAG_DEMAND = 14'h2000;
   localparam bit [13:0] TAG_FILL = 14'h3000;
-  localparam bit [13:0] TAG_SPACER = 14'h3800;
 
   // Lower-half pages start no prefetch, the upper-half page starts one
   localparam int PAGE_FIRST = 1;
@@ -455,6 +458,32 @@ module hdmr_install_tb;
     apb_penable = 1'b0;
   endtask
 
+  task automatic apb_read(bit [11:0] address, output bit [31:0] value);
+    int cycles;
+    @(posedge pclk);
+    #(DRIVE_SKEW);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = address;
+    @(posedge pclk);
+    #(DRIVE_SKEW);
+    apb_penable = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge pclk);
+      cycles++;
+    end while (apb_pready !== 1'b1 && cycles < 400);
+    if (cycles >= 400) begin
+      fail($sformatf("APB read of %h hangs", address));
+      finish_run();
+    end
+    value = apb_prdata;
+    #(DRIVE_SKEW);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
   // READS
   function automatic string path_name(byte path);
     return path == PATH_HOST ? "the host" : (path == PATH_DEVICE ? "the device" : "no");
@@ -522,12 +551,12 @@ module hdmr_install_tb;
 
   // SEQUENCE STEPS
   // A lower-half read misses, its demand refill installs the entry, and the next read hits
-  task automatic demand_install(bit [21:0] entry, string name);
+  task automatic demand_install(bit [21:0] entry, string name, int settle = INSTALL_WAIT);
     int returns_before;
     returns_before = count_of(refill_returns, refill_key(1'b0, table_line(entry)));
     expect_path(line_of(entry, PAGE_FIRST, 0), PATH_HOST, $sformatf("first read of %s", name));
     wait_refill_return(1'b0, entry, returns_before, name);
-    repeat (INSTALL_WAIT) @(posedge clk_core);
+    repeat (settle) @(posedge clk_core);
     if (count_of(refill_returns, refill_key(1'b0, table_line(entry))) != returns_before)
       mark_cached(entry, name);
     expect_path(line_of(entry, PAGE_AGAIN, 0), PATH_DEVICE, $sformatf("read of %s after its refill", name));
@@ -681,43 +710,89 @@ module hdmr_install_tb;
     end
   endtask
 
-  // CASE 3, SET FILLED BY DEMAND MISSES
+  // CASE 3, EVERY SET FILLED BY DEMAND MISSES
+  int    case3_checked = 0;
   int    case3_lost = 0;
   string case3_list = "";
+  int    fill_tags = 0;
 
-  // The install in a set of its own makes five installs a round, so a victim pointer that steps
-  // on every install is at a different way for the fourth fill install of each round.
-  task automatic fill_round(int round);
-    bit [21:0] spacer;
-    bit [21:0] entries[4];
+  // Every entry the bench installed must still hit, and none may send a second refill
+  task automatic check_cached(int fill);
+    bit [21:0] entries[$];
+    bit        lost[int];
     int        errors_before;
-    string     where;
-    where = $sformatf("case 3 round %0d", round);
-    errors_before = errors;
+    foreach (cached[entry])
+      entries.push_back(entry);
+    foreach (entries[k]) begin
+      errors_before = errors;
+      expect_path(line_of(entries[k], PAGE_CHECK, 0), PATH_DEVICE,
+                  $sformatf("case 3 fill %0d: read of entry %h", fill, entries[k]));
+      if (errors != errors_before)
+        lost[entries[k][7:0]] = 1'b1;
+    end
+    wait_refills_done();
+    case3_checked += entries.size();
+    case3_lost += lost.size();
+    foreach (lost[set])
+      case3_list = {case3_list, case3_list == "" ? "" : ", ", $sformatf("fill %0d set %0d", fill, set)};
+  endtask
 
-    if (next_set + 2 > 256) begin
-      fail($sformatf("%s: no fresh set left", where));
+  // A record bit that shows an invalid way as valid lets the last install into a set evict an
+  // entry, unless the victim is that invalid way. Each round visits every set once and each fill
+  // starts one set earlier, so a victim pointer that steps on every install is at another way for
+  // each set in each fill, and the set written first, which no earlier write can mislead, changes.
+  task automatic fill_sets(int fill, int first_set);
+    int count[SETS];
+    int set;
+    foreach (cached[entry])
+      count[entry[7:0]]++;
+
+    for (int round = 0; round < WAYS; round++)
+      for (int step = 0; step < SETS; step++) begin
+        set = (first_set + step) % SETS;
+        if (count[set] <= round) begin
+          demand_install({TAG_FILL + 14'(fill_tags), 8'(set)},
+                         $sformatf("case 3 fill %0d, set %0d, entry %0d", fill, set, count[set]), FILL_WAIT);
+          fill_tags++;
+          count[set]++;
+        end
+      end
+
+    check_cached(fill);
+  endtask
+
+  // The reset clears the core copies of BIAS_BASE and DEV_EN. They are written again only once
+  // STATUS shows CORE_UP, because a command before it is refused.
+  task automatic reset_core();
+    bit [31:0] status;
+    int        waited;
+    @(posedge clk_core);
+    #(DRIVE_SKEW) rst_core_n = 1'b0;
+    repeat (8) @(posedge clk_core);
+    #(DRIVE_SKEW) rst_core_n = 1'b1;
+    cached.delete();
+    cached_entries.delete();
+
+    waited = 0;
+    do begin
+      repeat (4) @(posedge pclk);
+      apb_read(ADDR_STATUS, status);
+      waited++;
+    end while (status[0] !== 1'b1 && waited < 100);
+    if (status[0] !== 1'b1) begin
+      fail("CORE_UP never rose after the core reset");
       finish_run();
     end
-    spacer = {TAG_SPACER + 14'(round), 8'(next_set)};
-    foreach (entries[k])
-      entries[k] = {TAG_FILL + 14'(4 * round + k), 8'(next_set + 1)};
-    next_set += 2;
-
-    demand_install(spacer, $sformatf("spacer of %s", where));
-
-    // Four installs into the fresh set
-    foreach (entries[k])
-      demand_install(entries[k], $sformatf("entry %0d of %s", k, where));
-
-    // Read all four again
-    foreach (entries[k])
-      expect_path(line_of(entries[k], PAGE_CHECK, 0), PATH_DEVICE, $sformatf("%s: read of entry %0d", where, k));
-    wait_refills_done();
-
-    if (errors != errors_before) begin
-      case3_lost++;
-      case3_list = {case3_list, $sformatf(" %0d", round)};
+    apb_write(ADDR_BIAS_BASE, {17'h0, TABLE_BASE});
+    apb_write(ADDR_CTRL, 32'h1);
+    waited = 0;
+    while (lnk_req_ready !== 1'b1 && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (lnk_req_ready !== 1'b1) begin
+      fail("lnk_req_ready never rose after the core reset");
+      finish_run();
     end
   endtask
 
@@ -763,8 +838,11 @@ module hdmr_install_tb;
     for (int offset = 1; offset <= MAX_OFFSET; offset++)
       for (int repeat_index = 0; repeat_index < OFFSET_REPEATS; repeat_index++)
         overtake_trial(trial++, offset);
-    for (int round = 0; round < FILL_ROUNDS; round++)
-      fill_round(round);
+    for (int fill = 1; fill <= FILLS; fill++) begin
+      if (fill > 1)
+        reset_core();
+      fill_sets(fill, (SETS + 1 - fill) % SETS);
+    end
 
     repeat (50) @(posedge clk_core);
     if (reads.size() != 0 || answers.size() != 0 || memory_reads.size() != 0)
@@ -781,8 +859,8 @@ module hdmr_install_tb;
              case1_lost != 0 ? {" (repetitions", case1_list, ")"} : "");
     $display("case 2: %0d trials, demand refill returned %0d to %0d clk_mem cycles after the prefetch, %0d with an entry lost (per offset:%s)",
              case2_trials, offset_low, offset_high, case2_failed, offsets);
-    $display("case 3: %0d sets filled with four entries each, %0d with an entry lost%s", FILL_ROUNDS, case3_lost,
-             case3_lost != 0 ? {" (rounds", case3_list, ")"} : "");
+    $display("case 3: %0d sets filled to four entries %0d times, %0d entries checked, %0d sets with an entry lost%s",
+             SETS, FILLS, case3_checked, case3_lost, case3_lost != 0 ? {" (", case3_list, ")"} : "");
     $display("refills: %0d demand, %0d prefetch, %0d second demand refills of cached entries",
              demand_refills, prefetch_refills, second_refills);
     $display("reads: %0d, %0d on the device path, %0d on the host path (%0d of them of cached entries)",
