@@ -20,7 +20,7 @@
 # as it is read.
 #
 # Environment: ECO_DB_IN, ECO_NETS, ECO_DRC, ECO_THREADS, MIN_ROUTING_LAYER,
-# MAX_ROUTING_LAYER, OUTPUT_DB.
+# MAX_ROUTING_LAYER, OUTPUT_DB, and ECO_RIPUP_PINS.
 import os
 import sys
 import time
@@ -94,11 +94,35 @@ if route:
     if without:
         sys.exit(f"ECO route: {len(without)} nets have no guides, first {without[:3]}")
 
+    # PINS WITHOUT ACCESS
+    # The router can stop on a pin that it finds without an access point (DRT-1231), on
+    # a net that the edit did not touch: the release 1.3 full pass stopped so after
+    # 1,945 s. Every net on the cell of each pin in ECO_RIPUP_PINS loses its wires
+    # before the route, as the listed nets did, and keeps its guides.
+    ripup_file = os.environ.get("ECO_RIPUP_PINS", "")
+    ripup_pins = open(ripup_file).read().split() if ripup_file and os.path.exists(ripup_file) else []
+    for pin in ripup_pins:
+        inst = block.findInst(pin.rpartition("/")[0])
+        if inst is None:
+            sys.exit(f"ECO route: no cell for the pin {pin}")
+        nets = {iterm.getNet() for iterm in inst.getITerms() if iterm.getNet() is not None}
+        cleared = 0
+        for net in nets:
+            if routable(net) and net.getWire() is not None:
+                odb.dbWire.destroy(net.getWire())
+                cleared += 1
+        print(f"ECO pin {pin} without access: wires of {cleared} nets on its cell destroyed", flush=True)
+
     # DETAILED ROUTE
-    # As in the detailed-route stage (flow/droute.tcl).
+    # As in the detailed-route stage (flow/droute.tcl). A route that stops fails the
+    # stage, and flow/eco_route.sh reads a pin without access from its log.
     if os.path.exists(os.environ["ECO_DRC"]):
         os.remove(os.environ["ECO_DRC"])
-    run(f"detailed_route -output_drc {os.environ['ECO_DRC']} -droute_end_iter 24 -verbose 1")
+    command = f"detailed_route -output_drc {os.environ['ECO_DRC']} -droute_end_iter 24 -verbose 1"
+    print(f"ECO {command} ({elapsed()})", flush=True)
+    message = design.evalTclString(f"if {{[catch {{{command}}} message]}} {{ set message }} else {{ set message {{}} }}")
+    if message:
+        sys.exit(f"ECO route: detailed route stopped: {message}")
 
     markers = 0
     if os.path.exists(os.environ["ECO_DRC"]):
