@@ -6,11 +6,12 @@
 # rounds, each ended by the router's check of the whole database, did not converge on the
 # seventh full pass (run record "Seventh full pass").
 # A route that stops on a pin without an access point (DRT-1231) runs again with the
-# wires of that pin's cell cleared, three times at most. ECO_RIPUP_SEED gives the pins
-# that stopped an earlier run of the same edit.
+# wires of that pin's cell cleared, three times at most. The list starts with the pin
+# that stopped the ECO route of the release 1.3 full pass after 1,945 s, so that the same
+# edit does not pay for the stopped attempt again.
 set -eu
-: > "$ECO_RIPUP_PINS"
-if [ -n "${ECO_RIPUP_SEED:-}" ]; then cat "$ECO_RIPUP_SEED" > "$ECO_RIPUP_PINS"; fi
+ECO_RIPUP_PINS=${ECO_RIPUP_PINS:-$(dirname "$ECO_NETS")/ripup_pins.txt}
+printf '%s\n' 'u_merge.backlog\[1\]\[481\]_reg/SE' > "$ECO_RIPUP_PINS"
 for attempt in 1 2 3; do
   log="$ECO_RIPUP_PINS.attempt$attempt.log"
   status=0

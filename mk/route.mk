@@ -42,7 +42,7 @@ $(eval $(call route_signature,stitch,$(BUILD_DIR)/3_3_dplace.odb flow/scan_stitc
 $(eval $(call route_signature,cts,$(BUILD_DIR)/4_1_stitch.odb flow/cts.tcl $(ROUTE_SDC) $(ROUTE_COMMON),$(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(CLOCK_LIB_GROUPS)))
 $(eval $(call route_signature,groute,$(BUILD_DIR)/4_2_cts.odb flow/groute.tcl $(ROUTE_SDC) $(SHIFT_SDC) $(ROUTE_COMMON),))
 $(eval $(call route_signature,droute,$(BUILD_DIR)/5_1_groute.odb flow/droute.tcl $(ROUTE_SDC) $(ROUTE_COMMON),$(DROUTE_THREADS)))
-$(eval $(call route_signature,eco,$(BUILD_DIR)/5_2_droute.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_route.py flow/eco_route.sh flow/eco_ripup_pins.txt flow/eco_check.tcl $(ROUTE_SDC) $(SHIFT_SDC) $(ROUTE_COMMON),$(DROUTE_THREADS)))
+$(eval $(call route_signature,eco,$(BUILD_DIR)/5_2_droute.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_route.py flow/eco_route.sh flow/eco_check.tcl $(ROUTE_SDC) $(SHIFT_SDC) $(ROUTE_COMMON),$(DROUTE_THREADS)))
 $(eval $(call route_signature,finish,$(BUILD_DIR)/5_3_eco.odb flow/finish.tcl $(ROUTE_SDC) $(SHIFT_SDC) $(ROUTE_COMMON),))
 $(eval $(call route_signature,gds,$(BUILD_DIR)/6_final.def $(GDS_FILES) mk/route.mk,$(MACRO_LEFS)))
 
@@ -61,9 +61,6 @@ $(BUILD_DIR)/5_2_droute.odb: $(BUILD_DIR)/sig/droute.sig | $(LIB_FILES) $(FF_LIB
 	$(call stage,5_2_droute,$(ROUTE_LIBS) INPUT_DB=$(BUILD_DIR)/5_1_groute.odb OUTPUT_DB=$@ SDC_FILE=$(ROUTE_SDC) REPORT_DIR=$(BUILD_DIR)/reports \
 	  openroad -threads $(DROUTE_THREADS) -no_splash -exit flow/droute.tcl)
 
-# flow/eco_ripup_pins.txt lists the pins that stopped the ECO route of the release 1.3 full
-# pass without an access point (DRT-1231), so that the route clears their cells' wires at
-# once instead of after a stopped attempt.
 # The ECO repairs slew and hold on the extracted routed database (flow/eco.tcl) and routes
 # the whole patched database again (flow/eco_route.sh). A global route gives guides to the
 # nets that the edit changed, every other net keeps the global-route stage's guides, and
@@ -75,8 +72,7 @@ $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/sig/eco.sig | $(LIB_FILES) $(FF_LIB_FILES
 	  REPORT_DIR=$(BUILD_DIR)/reports $(OPENROAD) flow/eco.tcl)
 	$(call stage,5_3_eco_route,ECO_DEF_IN=$(BUILD_DIR)/eco/patched.def ECO_DB_IN=$(BUILD_DIR)/eco/patched.odb \
 	  ECO_NETS=$(BUILD_DIR)/eco/nets.txt ECO_CELLS=$(BUILD_DIR)/eco/cells.txt ECO_DRC=$(BUILD_DIR)/reports/eco_drc.rpt ECO_GUIDES=$(BUILD_DIR)/eco/guides.txt \
-	  ECO_THREADS=$(DROUTE_THREADS) ECO_MORE_NETS=$(BUILD_DIR)/eco/more_nets.txt ECO_RIPUP_PINS=$(BUILD_DIR)/eco/ripup_pins.txt \
-	  ECO_RIPUP_SEED=flow/eco_ripup_pins.txt OUTPUT_DB=$@.partial sh flow/eco_route.sh)
+	  ECO_THREADS=$(DROUTE_THREADS) ECO_MORE_NETS=$(BUILD_DIR)/eco/more_nets.txt OUTPUT_DB=$@.partial sh flow/eco_route.sh)
 	$(call stage,5_3_eco_check,$(ROUTE_LIBS) INPUT_DB=$@.partial SDC_FILE=$(ROUTE_SDC) REPORT_DIR=$(BUILD_DIR)/reports \
 	  $(OPENROAD) flow/eco_check.tcl)
 	@mv $@.partial $@
