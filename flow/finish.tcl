@@ -114,7 +114,8 @@ proc worst_hold {} {
 
 set swapped 0
 for {set round 0} {$round < 4} {incr round} {
-  set round_swaps {}
+  # The paths are read whole before any cell changes, since a swap invalidates them.
+  set cells {}
   foreach path [find_timing_paths -scenes ss -path_delay max -group_path_count 500 -endpoint_path_count 1 \
                   -unique_paths_to_endpoint -slack_max 15] {
     set clock [get_property $path endpoint_clock]
@@ -122,14 +123,18 @@ for {set round 0} {$round < 4} {incr round} {
     foreach point [get_property $path points] {
       if {[catch {sta::sta_to_db_pin [get_property $point pin]} db_pin] || $db_pin eq "NULL"} continue
       set inst [$db_pin getInst]
-      set name [[$inst getMaster] getName]
-      if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin]} continue
-      set master [[ord::get_db] findMaster $twin]
-      if {$master eq "NULL"} continue
-      $inst swapMaster $master
-      lappend round_swaps [list $inst $name]
+      dict set cells [$inst getName] $inst
     }
   }
+  set round_swaps {}
+  dict for {cell inst} $cells {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin]} continue
+    set master [[ord::get_db] findMaster $twin]
+    if {$master eq "NULL"} continue
+    lappend round_swaps [list $inst $name $master]
+  }
+  foreach swap $round_swaps { [lindex $swap 0] swapMaster [lindex $swap 2] }
   if {![llength $round_swaps]} break
   if {[worst_hold] < 2} {
     foreach pair $round_swaps { [lindex $pair 0] swapMaster [[ord::get_db] findMaster [lindex $pair 1]] }
