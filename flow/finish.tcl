@@ -94,63 +94,6 @@ set spef [file rootname $::env(OUTPUT_DB)].spef
 write_spef $spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
-
-# SETUP BY THRESHOLD
-# The ECO route can cost setup on the paths that it moves: the release 1.3 full pass went
-# from +17.7 ps before its ECO edit to +0.6 ps after its route, and the sign-off run reads
-# about 9 ps less than this extraction. Cells of core and memory paths with less than
-# 15 ps of setup slack at SS take their SLVT twin, which has the same footprint and pins,
-# so no wire changes and the extracted parasitics stand. A round that takes the worst
-# hold at FF below 2 ps is undone.
-proc worst_hold {} {
-  set worst 1e9
-  foreach path [find_timing_paths -scenes ff -path_delay min -group_path_count 1 -sort_by_slack] {
-    set clock [get_property $path endpoint_clock]
-    if {$clock eq "NULL" || $clock eq ""} continue
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
-}
-
-set swapped 0
-for {set round 0} {$round < 4} {incr round} {
-  # The paths are read whole before any cell changes, since a swap invalidates them.
-  set cells {}
-  foreach path [find_timing_paths -scenes ss -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-                  -unique_paths_to_endpoint -slack_max 15] {
-    set clock [get_property $path endpoint_clock]
-    if {$clock eq "NULL" || $clock eq "" || [get_name $clock] ni {clk_core clk_mem}} continue
-    foreach point [get_property $path points] {
-      if {[catch {sta::sta_to_db_pin [get_property $point pin]} db_pin] || $db_pin eq "NULL"} continue
-      set inst [$db_pin getInst]
-      dict set cells [$inst getName] $inst
-    }
-  }
-  set round_swaps {}
-  dict for {cell inst} $cells {
-    set name [[$inst getMaster] getName]
-    if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin]} continue
-    set master [[ord::get_db] findMaster $twin]
-    if {$master eq "NULL"} continue
-    lappend round_swaps [list $inst $name $master]
-  }
-  foreach swap $round_swaps { [lindex $swap 0] swapMaster [lindex $swap 2] }
-  if {![llength $round_swaps]} break
-  if {[worst_hold] < 2} {
-    foreach pair $round_swaps { [lindex $pair 0] swapMaster [[ord::get_db] findMaster [lindex $pair 1]] }
-    puts "SWAP round $round undone: hold at FF below 2 ps"
-    break
-  }
-  incr swapped [llength $round_swaps]
-  puts "SWAP round $round: [llength $round_swaps] cells to SLVT"
-}
-puts "FIGURE final slvt_swapped $swapped"
-if {$swapped > 0} {
-  write_db $::env(OUTPUT_DB).partial
-  write_def $::env(OUTPUT_DEF)
-  write_verilog -remove_cells [dict keys $physical] $::env(OUTPUT_NETLIST)
-}
-
 report_corners final
 file mkdir $::env(REPORT_DIR)
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
