@@ -11,8 +11,9 @@ cases (rows S1 to S4), and its open cases and the reset check were settled
 after RTL freeze (rows S5 to S7), each with the RTL change that it named. Row
 S8 corrects a bound of the interface specification that the accept sequence
 showed wrong on both releases. Rows R15 and R16 come from a review of the
-release 1.2 plan by a reviewer who had no part in it. No requirement was
-eased.
+release 1.2 plan by a reviewer who had no part in it. Row S9 is a fault of
+the install way that a directed run found on release 1.2, mended in release
+1.3. No requirement was eased.
 
 Bench runs are named as in the testbench, protocol models as *messages* and
 *pipeline*, and flow runs by their stage. A coverage entry marked planned has
@@ -231,6 +232,20 @@ not landed yet.
        cycle per macro cycle, and the integration notes tell the link layer
        that a commit costs two accept cycles at full rate.
      - accept sequence (``+test=flips +accept``)
+   * - S9
+     - medium
+     - A refill's way was fixed when it started. The prefetch of E+1 took
+       the round-robin way without reading the set of E+1, and a demand
+       refill the first invalid way that its own lookup saw, which another
+       install could take first. A cached entry was then overwritten while
+       its set had an invalid way (every fourth prefetch install into the set
+       of a cached entry, and a demand refill overtaken by a prefetch into
+       its set), at the cost of host-path reads, a second refill and another
+       lost accept cycle.
+     - The way is chosen at the install from a record of each set's valid
+       ways (specification, section Lookup pipeline), in release 1.3.
+     - install bench (``make -f mk/bench.mk bench-install``, three cases),
+       failing on tests/cases/install_way_at_start.sh
    * - R15
      - high
      - The macro gate enable was a set compare ORed with write and reset

@@ -9,8 +9,9 @@ Three functional clocks are asynchronous to each other, and a fourth clock
 replaces all of them in scan shift. The ports, formats and reset behaviour
 are given in the interface specification.
 
-The block is signed off (section Open at hand-off). The figures below come
-from the eighth full pass, whose sign-off run was made at commit 77243bd: its
+Release 1.3 is not yet signed off (section Open at hand-off). Unless a
+section names release 1.3, the figures below come from the eighth full pass
+(release 1.0), whose sign-off run was made at commit 77243bd: its
 run record *Eighth full pass*, its sign-off report, and the reports and views
 of its build. The pin coordinates of section Pins were read from that pass's
 abstract.
@@ -480,7 +481,7 @@ predecessor's state, so a chain of odd length delivers ``scan_in`` inverted
 at ``scan_out``. The stage writes each chain's domain, length, first flop and
 last flop to ``scan_chains.rpt`` in the build folder.
 
-.. list-table:: Chains of the eighth full pass
+.. list-table:: Chains of release 1.3 (stitched placement of its full pass)
    :header-rows: 1
 
    * - Chains
@@ -489,8 +490,8 @@ last flop to ``scan_chains.rpt`` in the build folder.
      - At ``scan_out``
    * - 0 to 11
      - ``clk_core``
-     - 1,084 (chain 0) or 1,085
-     - true for 1,084, inverted for 1,085
+     - 1,174 (chains 5 and 11) or 1,173
+     - true for 1,174, inverted for 1,173
    * - 12 to 14
      - ``clk_mem``
      - 979 (chains 12 and 13) or 980 (chain 14)
@@ -500,8 +501,8 @@ last flop to ``scan_chains.rpt`` in the build folder.
      - 79
      - inverted
 
-The chains hold 16,036 scan flops, and loading them takes 1,085 ``scan_clk``
-cycles. In the eighth pass, the scan check (``make check-scan``) shifted a
+The chains hold 17,095 scan flops, and loading them takes 1,174 ``scan_clk``
+cycles. In the eighth full pass, the scan check (``make check-scan``) shifted a
 pattern through all 16 chains of the final netlist, then applied all three
 resets and completed one host-path read. The value of ``scan_out`` outside
 shift is not specified.
@@ -691,145 +692,51 @@ The Liberty views give ``VDD`` and ``VSS`` as ``pg_pin`` groups
 (``primary_power`` at the corner's nominal voltage and ``primary_ground``),
 with a ``voltage_map`` for each, and no supply as a signal pin.
 
-Release 1.1 is handed off from ``build/eco1/views/``, which holds the same
-files written from the ECO's database (section Open at hand-off). Its ports,
-pins, abstract and outline are those of release 1.0. The views of both
-releases are rebuilt with::
+The views are rebuilt with::
 
     make views NUM_THREADS=8
 
-The views of both releases in the build of commit d258b29 were written
-again so with the view script of commit 4ac7814, and the view check passed
-on each (24 checks, the corner comparison among them: largest ratio of a
-fast to a slow clock-to-output arc 0.63).
+The view check of release 1.3 is part of ``make signoff`` (section Open at
+hand-off).
 
 The detailed route runs at its default of 12 threads. A run repeats exactly
 only at the same thread counts.
 
-Release 1.2
-===========
+Lookup macro clocks
+===================
 
-Release 1.2 gates the clock of each lookup macro, the four
-``fakeram7_256x32`` tag macros and the four ``fakeram_256x64`` bias macros,
-and stops it while the macro's read data already holds the words that the
-next lookup needs (specification, section Release 1.2 ECO). A compiled SRAM
-put in place of these macros' behavioural models must therefore hold its
-read data while its clock is stopped, for any number of cycles, until its
-next clock edge with ``ce_in`` at 1. An SRAM that cannot do this cannot
-replace them without a design change.
+Each lookup macro, the four ``fakeram7_256x32`` tag macros and the four
+``fakeram_256x64`` bias macros, has its own clock gate, which stops its
+clock while the macro's read data already holds the words that the next
+lookup needs (specification, section Release 1.2 ECO). A compiled SRAM put
+in place of these macros' behavioural models must therefore hold its read
+data while its clock is stopped, for any number of cycles, until its next
+clock edge with ``ce_in`` at 1. An SRAM that cannot do this cannot replace
+them without a design change.
 
-Release 1.2's ports, pins, pin order and outline are those of release 1.1.
-Its hand-off views are in build/eco2/views. On the workload at TT the power
-is as follows, from the sign-off runs of the release 1.1 configuration on
-the clean build of commit d258b29 and of the release 1.2 configuration on
-the development build of commit c203d31. The SRAM figures are estimates,
-because the SRAM views are typical only.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part (mW)
-     - Release 1.1
-     - Release 1.2
-   * - SRAM Liberty power (internal, switching, leakage)
-     - 65.62
-     - 45.62
-   * - SRAM fixed power of the sign-off configuration
-     - 34.00
-     - 34.00
-   * - Clock tree buffers and gates
-     - 11.51
-     - 11.41
-   * - Sequential cells
-     - 20.90
-     - 20.92
-   * - Combinational cells
-     - 12.64
-     - 12.64
-   * - Total
-     - 144.66
-     - 124.60
-
-The eight lookup macros' clock pins toggle 4.43e7 (tag) and 5.82e6 (bias)
-times per second on the workload, against 1.88e9 in release 1.1. A stream
-whose every request changes the set saves nothing. The macro clock pins
-arrive between -1.9 and +5.6 ps from their release 1.1 arrivals (trunk
-plan, section Release 1.2).
+On the workload at TT the release 1.2 configuration drew 124.60 mW in its
+sign-off run on the development build of commit c203d31, against 144.66 mW
+for release 1.1, and the eight macro clock pins toggled 4.43e7 (tag) and
+5.82e6 (bias) times per second against 1.88e9. Release 1.3 keeps these
+gates and adds the four record gates, which open only on tag writes; its
+power has not been measured yet. A stream whose every request changes the
+set saves nothing. The SRAM figures are estimates, because the SRAM views
+are typical only.
 
 Open at hand-off
 ================
 
-Release 1.1 differs from release 1.0 in one register's next-state logic.
-Its ports, pins, pin order, outline, clock tree and the place of every
-release 1.0 cell are unchanged, as the sign-off frozen check of its
-configuration found. The ECO added 16 cells around
-``u_link_in.lnk_req_ready_reg``, removed ``u_link_in.push_valid_q_reg`` and
-16 gates, and rerouted 76 nets. Its scan chain that held the removed
-register is one flop shorter. One ``make signoff SIGNOFF_FLAGS=--record``
-on a fresh clone of commit 44cd053 built both releases, and both sign-off
-runs ended SIGNOFF PASS with the own checks passing (run record *Release 1.1
-ECO*). Release 1.1 gave +7.8 ps of setup and +6.1 ps of hold at sign-off,
-core insertion and skew of 305.9 and 52.6 ps, and the IR drop and power of
-release 1.0 within 0.01%. The release 1.0 figures below were repeated by the
-same run.
-
-Release 1.1 is signed off with commit 3999937. That commit dropped a goal of
-one lost accept cycle per tag write that no requirement supports, and
-``signoff run --release`` on its release 1.1 configuration, on the database
-of the clean build of commit d258b29, ended SIGNOFF PASS with 30 checks
-passed (run record *Release 1.1 ECO*, section Release sign-off). Nothing is
-open at hand-off on either release beyond the list of the README.
+Release 1.3 is not signed off. One ``make signoff SIGNOFF_FLAGS=--record``
+on a fresh clone of commit 47b4613 built it through the ECO route, with the
+clone brought to commit 67b8e2b after the ECO route stopped on a pin without
+an access point (run record *Release 1.3 full pass*). The routed database
+has 0 router markers, +0.6 ps of core setup and +5.0 ps of hold at FF on
+the flow's extraction. The sign-off command has read about 9 ps less setup
+than the flow in every earlier release, so the hand-off views of this build
+must not be used until a sign-off run passes. The sections above that give
+figures of the eighth full pass describe release 1.0.
 
 The link layer should expect a ``FLIP_COMMIT`` to cost two accept cycles at
-full rate in both releases: the commit reads its set in one idle lookup
-cycle and writes the invalidation in another, on single-ported tag macros.
-An install costs one accept cycle in release 1.1 and two in release 1.0
-(interface specification, section Throughput).
-
-The views and figures above come from the eighth full pass. One ``make
-signoff SIGNOFF_FLAGS=--record DROUTE_THREADS=12`` on a fresh clone of
-commit 77243bd built the block from RTL to GDS and views, and its sign-off
-run ended SIGNOFF PASS with nothing pending. An earlier run of the same
-pass, at commit cd0eb63, gave the same figures and failed only because the
-routing and drc rows were still on the pending list with nothing under
-them.
-
-The ECO edit of this pass changed 488 cells. The ECO route then worked on the
-whole database. A global route gave guides to the 973 nets that the edit
-changed, every other net kept the guides of the global-route stage, and the
-detailed router routed the whole database with every net ordinary. It
-reached 0 markers after four iterations, in 1,231 s.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Item
-     - Eighth full pass
-     - Limit
-   * - Router markers on the final database
-     - 0
-     - 0
-   * - Deck markers in the 116 windows run
-     - 0
-     - 0
-   * - Worst setup slack (functional mode, SS)
-     - +7.5 ps
-     - 0
-   * - Worst hold slack (FF, both modes)
-     - +6.1 ps
-     - 0
-   * - ``clk_core`` insertion and skew
-     - 305.6 ps and 53.1 ps
-     - 350 ps and 80 ps
-   * - Static IR drop, worst rail (``VSS``)
-     - 2.39% (16.7 mV)
-     - 3%
-
-Setup and hold passed in both modes at every corner, and LVS, clock-pin
-slew, port skew, power and IR drop passed. The own checks of ``make
-signoff`` (scan, X propagation, clocks and views) passed on the same build.
-The DRC deck ran on 116 of the die's 576 windows, so the other windows were
-not checked. Timing through the SRAMs, the power and the IR drop rest on
-typical-only SRAM views and are estimates. The capture combination of
-``test_mode`` and ``scan_en`` is not timed in any mode.
+full rate: the commit reads its set in one idle lookup cycle and writes the
+invalidation in another, on single-ported tag macros. An install costs one
+accept cycle (interface specification, section Throughput).

@@ -469,8 +469,9 @@ outstanding or the demand slot (126) is busy with another entry. A refill is a
 memory read with slot 126 and produces no response. A refill whose line
 status is 2 or 3 installs nothing, and a line with status 1 installs the
 corrected word. An install writes an invalid
-way of the set if there is one. Otherwise the choice of way is free and the
-testbench must not depend on it.
+way of the set if the set has one when the install is made, whichever refill
+started first. Otherwise the choice of way is free and the testbench must not
+depend on it.
 
 When a lookup hits the upper half of entry E (page within entry, bit 5 = 1)
 and E is not the entry that triggered the previous prefetch, entry E+1 (modulo
@@ -857,7 +858,7 @@ either outcome.
      - The first starts a demand refill. The second starts one only if the
        demand slot has become free, and otherwise a later miss of its entry
        tries again. Each refill installs its own entry, in an invalid way if
-       the set has one. The victim way in a full set is free.
+       the set has one at its install. The victim way in a full set is free.
    * - Two misses on one entry
      - One refill. Both reads take the host path.
    * - Lookup against a refill install

@@ -149,6 +149,31 @@ refill is marked outstanding from the miss until every lookup that read the
 tags before its install has left L2 (section Rules settled in the second
 review). A stale refill still counts as outstanding.
 
+An install writes an invalid way of its set whenever the set has one at the
+install, so the way is chosen at the install, not when the refill starts:
+
+- ``lookup`` keeps a copy of the valid bit of every tag word in four columns
+  of 256 flops (``g_record[m].valid_q``), one per way. Each column has its
+  own clock gate, opened only by a tag write of its way.
+- Every tag write (sweep, install, and each matched way of a commit's
+  invalidation) is registered with its set and valid bit and copied into the
+  record at the next edge. This keeps the row decode off the tag gate enable.
+  The staging registers have no reset, so the sweep writes made during a core
+  reset reach the record too.
+- A refill reads its set's valid ways from the record when it starts in L2,
+  with the registered write that is still on its way and the tag write of the
+  start cycle applied. From then on it applies every tag write to its set.
+- In every cycle the refill registers the way that its install would write,
+  the first invalid way of the set, or the round-robin victim when the set is
+  full. The round-robin pointer steps on every install.
+
+An install in cycle t therefore writes a way chosen from every tag write up to
+cycle t-1, and it is the only port user in cycle t. Two installs to one set
+in consecutive cycles, or an invalidation and then an install, are both seen.
+In synthesis the record takes ``lookup``, with its refill units and without
+``flip``, from 2,564 cells and 480 flops (release 1.2 RTL) to 7,458 cells and
+1,522 flops (release 1.3).
+
 Admission must count each request once, in a shadow of its stage or in the
 free count of the skid queue. The table follows a request accepted in cycle
 n. The skid queue writes the decision at the end of L2, and its free count
@@ -426,9 +451,9 @@ Sizes and margins
 Outline
 -------
 
-The floorplan sizes the L from the netlist at 53% utilization. Cells are
+The L was sized from the netlist at 53% utilization. Cells are
 counted at their area with every flop at the area of its scan twin, which
-gives 11,622 um2 in the first synthesis at ``SNOOP_ENTRIES`` 16, and the
+gave 11,622 um2 in the first synthesis at ``SNOOP_ENTRIES`` 16, and the
 macros add 9,573 um2. The L is three quarters of its bounding box, and the
 core keeps a margin of 2.16 um from every edge, the notch's too. Half the box
 side is snapped to 2.16 um, the common multiple of the 0.27 um row height and
@@ -451,7 +476,10 @@ The outline was fixed at RTL freeze (commit 8f47029) at this size:
      - 42,340.32 um2
      - 40,306 um2
 
-The floorplan check fails on any other outline.
+The floorplan uses this outline whatever the netlist, and the floorplan
+check fails on any other. Cells added since freeze raise the utilization
+instead: the valid-way record of release 1.3 brings the cells to 12,425 um2
+and the starting utilization to 54.6% (section Release 1.3).
 
 Slots and the full-rate bound
 -----------------------------
@@ -812,7 +840,9 @@ at 48, so a snoop entry costs about 330 cells rather than the 130 estimated.
 50,000 instances. The design stays far from 50,000 even there, so the planned
 size is corrected to the measured one, about 76,500 cells after synthesis. The
 placed count with taps and repair buffers is to be measured at placement.
-Nothing was added or removed to reach a size.
+Nothing was added or removed to reach a size. Release 1.3 synthesizes to
+81,764 cells and 17,141 flops at 16 entries, the valid-way record taking
+most of the growth (section Lookup pipeline).
 
 Most of the growth over the estimate comes from four places:
 
@@ -1097,8 +1127,9 @@ Release 1.0 counted each admitted request twice in the cycle after its L2
 interface specification allows one cycle per macro cycle taken from the
 lookup (section Throughput). Release 1.1 removes ``push_valid_q`` from the
 admission count by a functional ECO on the signed-off release 1.0 database.
-The RTL and the scripts of release 1.0 stay as they are, so that the
-release 1.0 database is still built.
+The RTL and the scripts of release 1.0 stayed as they were, so that the
+release 1.0 database was still built. Release 1.3 carries the change in
+``rtl/`` (section Release 1.3).
 
 - ``eco/link_in_accept.patch`` drops the term and its register, and
   ``eco/accept_test.patch`` adds the accept sequence to the testbench. Make
@@ -1164,7 +1195,8 @@ each macro so that it ticks only when the macro's output must change.
 ``eco/lookup_gate.patch`` makes the change in ``lookup``. Make applies it
 after the release 1.1 patches to a copy of ``rtl/`` and ``tb/``, and the
 ECO is made on the release 1.1 final database. The RTL and scripts of the
-earlier releases stay as they are.
+earlier releases stayed as they were. Release 1.3 carries the change in
+``rtl/`` (section Release 1.3).
 
 Held sets
 ---------
@@ -1523,6 +1555,69 @@ reset during traffic and scan shift, and starts after the sweep with both
 held sets clear. The second set's content is reduced to "no modelled entry".
 The timing of the gate enables and the power are not modelled.
 
+Release 1.3
+===========
+
+Releases 1.1 and 1.2 chose an install's way when its refill started (section
+Lookup pipeline gives the rule and the valid-way record that replaces this).
+The prefetch of E+1 took the round-robin way without reading the set of E+1,
+and a demand refill took the first invalid way that its own lookup had seen,
+which another install could take first. Either could then overwrite a cached
+entry while its set had an invalid way, and each loss cost host-path reads,
+another refill and another lost accept cycle. The record adds 1,042 flops and
+4,894 cells to ``lookup``, far more than an ECO on the routed database
+can place with every other cell locked, so release 1.3 is laid out anew from
+``rtl/``. ``rtl/`` now holds the admission count of release 1.1 and the macro
+clock gates of release 1.2 as well, so it builds release 1.3 alone.
+``eco/link_in_accept.patch`` and ``eco/lookup_gate.patch``, the two ECO
+stages and their sign-off configurations stay in the tree, but make and CI
+no longer read them. They build releases 1.1 and 1.2 at commit 02a7624.
+
+The bench of release 1.3 is the released bench, ``tb/`` with
+``eco/accept_test.patch``, which make keeps in a copy (``make src``). The
+ports behave as in release 1.2, except that no cached entry is lost to an
+install while its set has an invalid way.
+
+Layout
+------
+
+- The outline stays as frozen (section Outline), at 54.6% utilization.
+- Each macro gate takes the place of its macro's feed buffer in the tree
+  stage, beside the clock pin, fed from the parent of the nearest lookup leaf
+  and sized among ``ICGx4``, ``ICGx5``, ``ICGx6p67DC`` and ``ICGx8DC``
+  (SLVT) to the lookup region's mean arrival, as the release 1.2 ECO sized
+  its gates.
+- Each record gate sits at the centre of its 256 registers and gets a tree of
+  its own. Its tree is two or three buffers deep, so it is fed from the net,
+  among the nearest lookup leaf and that leaf's ancestors, that brings its
+  registers nearest the region's mean. In the release 1.3 full pass
+  this was the lookup root for all four gates, at 286.4 to 297.1 ps against
+  a region mean of 272.8 ps before the tap balance. The gates are fed ahead of the tap balance, so that the
+  balance sees their load.
+- The held-set flops and the record are ordinary flops of the lookup region
+  for scan stitching, so the chains of the core domain are balanced again.
+
+Bounds
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Figure
+     - Bound
+     - Reason
+   * - Power on the workload at TT
+     - 127 mW
+     - The bound of release 1.2. The record's clocks tick only on tag writes,
+       about 266 times in the workload run
+   * - Device-bias throughput
+     - 1,000 lines per 1,000 cycles
+     - Interface specification, section Throughput
+   * - Accept cycles lost per macro cycle
+     - 1
+     - Interface specification, section Throughput
+
 Rules settled in the second review
 ==================================
 
@@ -1571,9 +1666,10 @@ on any error, on an abnormal exit or on reaching the limit.
        in one set of two ways, a third page in a second set, the macro
        outputs and held sets of release 1.2, both refill records, one
        tracker entry (page 0 only), the bubble requests and the commit
-       sequence
-     - 751,252 states in 79 s, no error (1,104,172 states before release
-       1.2)
+       sequence. An install writes an invalid way while its set has one; the
+       valid-way record itself is not modelled
+     - 746,572 states in 85 s, no error (751,252 states while an install
+       could write any way, 1,104,172 before release 1.2)
 
 The message model checks ownership (no read takes the device path while the
 host may hold a modified copy, and device bias in the cache outside a flip

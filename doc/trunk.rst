@@ -194,3 +194,19 @@ release 1.1), the lookup region 295.3 and 37.5 ps. The gated share is
 94.7% (12,365 of 13,056 core flops), and SLVT stays at 1.2% of cells. The
 macro gates' enables have +134.7 ps (tag) and +223.9 ps (bias) of setup
 slack at SS at worst.
+
+Release 1.3
+===========
+
+Release 1.3 is laid out from RTL, so its tree is built anew by the tree stage
+(specification, section Release 1.3). The eight macro gates take the places
+of their macros' feed buffers, beside the clock pins. The four gates of the
+valid-way record sit at the centres of their 256 registers, each with a tree
+of its own, and are fed from the lookup root, the net that brought their
+registers nearest the lookup region's mean. They are fed ahead of the tap
+balance, which then sees their load on the lookup root. At the tree stage
+of the release 1.3 full pass the lookup registers arrived at 293.9 ps on
+average at SS, the record registers at 294.3 to 295.8 ps, and the macro
+clock pins at 298.8 to 316.1 ps, and the core registers spread from 255.7
+to 310.3 ps (run record *Release 1.3 full pass*). ``make check-clocks`` and
+``make risk-paths`` have not been run on its routed database.

@@ -250,3 +250,27 @@ named in the first column.
      - 0
      - 0 router markers in the ECO route; SIGNOFF PASS (29 passed), own checks passing; ``--release`` at commit f82e44c SIGNOFF PASS (30 passed)
      - sign-off cell area 13,112.5 (13,090 in release 1.1)
+   * - Release 1.3, trial 1: ``rtl/`` with the release 1.1 and 1.2 patches, no mend (Release 1.3 full pass, trials)
+     - global route
+     - +15.0 (repaired)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 22,834
+   * - Release 1.3, trial 4: record gates fed ahead of the tap balance (Release 1.3 full pass, trials)
+     - clock tree
+     - +7.0
+     - 0
+     - +8.6 (FF)
+     - not run
+     - not run
+     - not recorded
+   * - Release 1.3: ``make signoff`` on a fresh clone of commit 47b4613, brought to 67b8e2b after the ECO route stopped (Release 1.3 full pass)
+     - ECO route and final database
+     - +0.6 (flow, extracted; +17.7 before the ECO edit)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 violations in the detailed route, 0 router markers in the ECO route; sign-off not completed
+     - 23,727
