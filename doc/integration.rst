@@ -9,7 +9,7 @@ Three functional clocks are asynchronous to each other, and a fourth clock
 replaces all of them in scan shift. The ports, formats and reset behaviour
 are given in the interface specification.
 
-Release 1.3 is not yet signed off (section Open at hand-off). Unless a
+Release 1.3 is signed off (section Open at hand-off). Unless a
 section names release 1.3, the figures below come from the eighth full pass
 (release 1.0), whose sign-off run was made at commit 77243bd: its
 run record *Eighth full pass*, its sign-off report, and the reports and views
@@ -696,7 +696,7 @@ The views are rebuilt with::
 
     make views NUM_THREADS=8
 
-The view check of release 1.3 is part of ``make signoff`` (section Open at
+The view check of release 1.3 passed in its full pass (section Open at
 hand-off).
 
 The detailed route runs at its default of 12 threads. A run repeats exactly
@@ -718,23 +718,53 @@ On the workload at TT the release 1.2 configuration drew 124.60 mW in its
 sign-off run on the development build of commit c203d31, against 144.66 mW
 for release 1.1, and the eight macro clock pins toggled 4.43e7 (tag) and
 5.82e6 (bias) times per second against 1.88e9. Release 1.3 keeps these
-gates and adds the four record gates, which open only on tag writes; its
-power has not been measured yet. A stream whose every request changes the
+gates and adds the four record gates, which open only on tag writes, and
+drew 124.71 mW in the sign-off run of its full pass. A stream whose every request changes the
 set saves nothing. The SRAM figures are estimates, because the SRAM views
 are typical only.
 
 Open at hand-off
 ================
 
-Release 1.3 is not signed off. One ``make signoff SIGNOFF_FLAGS=--record``
-on a fresh clone of commit 47b4613 built it through the ECO route, with the
-clone brought to commit 67b8e2b after the ECO route stopped on a pin without
-an access point (run record *Release 1.3 full pass*). The routed database
-has 0 router markers, +0.6 ps of core setup and +5.0 ps of hold at FF on
-the flow's extraction. The sign-off command has read about 9 ps less setup
-than the flow in every earlier release, so the hand-off views of this build
-must not be used until a sign-off run passes. The sections above that give
-figures of the eighth full pass describe release 1.0.
+Release 1.3 is signed off with commit bf172e3 and handed off from
+``build/hdmr/views/``. One ``make signoff SIGNOFF_FLAGS=--record`` on a
+fresh clone of commit 47b4613 built it, with the clone brought to commit
+bf172e3 after the ECO route stopped on a pin without an access point, and
+make exited 0: the sign-off run ended SIGNOFF PASS and every own check
+passed (run record *Release 1.3 full pass*). Its ports, pins, pin order and
+outline are those of the earlier releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.3 full pass
+     - Limit
+   * - Router markers and judged deck markers
+     - 0 and 0
+     - 0
+   * - Worst setup slack (both modes, SS)
+     - +4.6 ps
+     - 0
+   * - Worst hold slack (FF, both modes)
+     - +5.0 ps
+     - 0
+   * - ``clk_core`` insertion and skew
+     - 312.3 ps and 48.0 ps
+     - 350 ps and 80 ps
+   * - Static IR drop, worst rail
+     - 2.40% (16.8 mV)
+     - 3%
+   * - Power on the workload at TT
+     - 124.71 mW
+     - 127 mW
+
+The view check passed on the hand-off folder (24 checks, largest ratio of a
+fast to a slow clock-to-output arc 0.63). The sections above that give
+figures of the eighth full pass describe release 1.0. Timing through the
+SRAMs, the power and the IR drop rest on typical-only SRAM views and are
+estimates.
 
 The link layer should expect a ``FLIP_COMMIT`` to cost two accept cycles at
 full rate: the commit reads its set in one idle lookup cycle and writes the

@@ -208,5 +208,10 @@ balance, which then sees their load on the lookup root. At the tree stage
 of the release 1.3 full pass the lookup registers arrived at 293.9 ps on
 average at SS, the record registers at 294.3 to 295.8 ps, and the macro
 clock pins at 298.8 to 316.1 ps, and the core registers spread from 255.7
-to 310.3 ps (run record *Release 1.3 full pass*). ``make check-clocks`` and
-``make risk-paths`` have not been run on its routed database.
+to 310.3 ps (run record *Release 1.3 full pass*). On the routed database
+``make check-clocks`` read core insertion and skew of 312.3 and 48.0 ps
+(lookup region 294.0 and 29.8 ps), a gated share of 95.1% and 1.2% SLVT
+cells, and the tag macro clock pins at 283.9, 280.5, 293.6 and 285.8 ps.
+``make risk-paths`` found every gate enable with slack and no exception, the
+macro gates' at +149.0 ps (tag) and +252.2 ps (bias) at worst and the record
+gates' at +633.7 ps.

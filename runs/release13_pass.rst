@@ -138,6 +138,40 @@ the swap was taken out again (commit bf172e3). The finish stage, the views
 and the sign-off run were started again on the routed database at that
 commit.
 
+Sign-off
+--------
+
+The sign-off run on the database of commit bf172e3 ended SIGNOFF PASS, and
+the own checks passed, so ``make signoff`` exited 0. The sign-off command
+read more setup than the flow's extraction this time (+4.6 ps against
++0.6 ps).
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 523 s
+   PASS  routing      5 of 5 items passed, 1591 s
+   PASS  drc          3 of 3 items passed, 1633 s
+   PASS  mutants      2 of 2 items passed, 1709 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS hdmr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Figures of its report.json and of the own checks:
+
+.. code-block:: text
+
+   setup_slack_ns 0.004642   hold_slack_ns 0.005001   clock_slew_ps 44.9
+   power_mw 124.71 (macros 79.70, clock 11.46, sequential 20.94, combinational 12.61)
+   ir_drop_pct 2.40 (16.8 mV)   router_violations 0   drc_violations 0   mutants 96.7%, control 80%
+   PASS clk_core_insertion 312.3 ps, PASS clk_core_skew 48.0 ps, PASS gated_share 95.1%, PASS slvt_share 1.2%
+   FIGURE clk_core_lookup_insertion_ps 294.0   MACRO u_lookup.u_tag0..3 283.9, 280.5, 293.6, 285.8 ps
+   RISK gate u_lookup.g_macro_gate[2].u_tag_gate.u_icg enable slack_ps 149.0
+   RISK gate u_lookup.g_record[2].u_record_gate.u_icg enable slack_ps 633.7
+   FIGURE scan_chains_passing 16 of 16   FIGURE xprop_unknown_outputs 0   views: 24 checks passed
+
+The run took 2 h 24 min up to the stopped ECO route, 43 min for the ECO
+stage again and 50 min from the finish stage to the end of the own checks.
+Its largest process, the detailed router, peaked at 36.0 GB.
+
 Before and after
 ----------------
 
@@ -145,14 +179,26 @@ Before and after
    :header-rows: 1
 
    * - Figure
-     - Release 1.2 (development build, sign-off)
-     - Release 1.3 (flow, extracted)
-   * - Core setup at SS
-     - +8.7 ps (flow +17.1 ps)
-     - +0.6 ps
-   * - Hold at FF
+     - Release 1.2 (development build)
+     - Release 1.3
+   * - Setup at SS (sign-off; flow)
+     - +8.7 ps; +17.1 ps
+     - +4.6 ps; +0.6 ps
+   * - Hold at FF (sign-off)
      - +4.0 ps
      - +5.0 ps
+   * - Power on the workload at TT
+     - 124.60 mW
+     - 124.71 mW
+   * - Static IR drop, worst rail
+     - 2.39%
+     - 2.40%
+   * - Core insertion and skew
+     - 306.0 and 52.9 ps
+     - 312.3 and 48.0 ps
+   * - Gated share
+     - 94.7%
+     - 95.1%
    * - Cells and taps routed
      - 92,526 and 7,298 of release 1.1, with 154 added and 8 removed
      - 98,188 and 7,298
@@ -168,9 +214,8 @@ What failed or went unchecked
 
 - The ECO route stopped once on a pin without an access point (above).
 - The SLVT swap crashed OpenROAD twice and is not in the flow.
-- At the time of this record no sign-off run, own check, power or IR figure
-  of release 1.3 has completed, so release 1.3 is not signed off. Its core
-  setup margin is +0.6 ps on the flow's extraction.
+- The setup margin is thin (+4.6 ps at sign-off), and no repair of the
+  routed database restored the 17 ps that the ECO took.
 - CI: a clean-clone ``.ci/run`` of commit 47b4613 passed in 786 s. One of
   commit 67b8e2b passed its function half in 594 s, and its flow half was
   stopped at placement by a ``pkill`` of the sign-off run's OpenROAD

@@ -267,10 +267,10 @@ named in the first column.
      - not run
      - not recorded
    * - Release 1.3: ``make signoff`` on a fresh clone of commit 47b4613, brought to 67b8e2b after the ECO route stopped (Release 1.3 full pass)
-     - ECO route and final database
-     - +0.6 (flow, extracted; +17.7 before the ECO edit)
+     - GDS, views and sign-off
+     - +0.6 (flow, extracted; +17.7 before the ECO edit); +4.6 (sign-off)
      - 0
-     - +5.0 (FF)
+     - +5.0 (FF, both modes)
      - 0
-     - 0 violations in the detailed route, 0 router markers in the ECO route; sign-off not completed
+     - 0 violations in the detailed route, 0 router markers in the ECO route; SIGNOFF PASS (27 passed), own checks passing
      - 23,727

@@ -1,19 +1,24 @@
 name,figure,value
-hdmr,bench_cycles,13404
+hdmr,bench_accept_lost_cycles,6
+hdmr,bench_accept_lost_per_port_cycle,1
+hdmr,bench_accept_lost_per_tag_write,1.2
+hdmr,bench_accept_port_cycles,6
+hdmr,bench_accept_tag_writes,5
+hdmr,bench_cycles,13401
 hdmr,bench_device_lines_per_kcycle,1000
-hdmr,cell_area_um2,13090.4
+hdmr,cell_area_um2,13941.5
 hdmr,core_area_um2,54419.6
 hdmr,die_area_um2,56453.8
 hdmr,excepted_endpoints,10722
 hdmr,exceptions,30
-hdmr,hold_slack_ns,0.006069
+hdmr,hold_slack_ns,0.005001
 hdmr,max_delays_ns,11.938
 hdmr,period_ns,1
-hdmr,power_mw,144.661
-hdmr,setup_slack_ns,0.007505
-hdmr,synth_cells,76602
-hdmr,timed_endpoints,68686
-hdmr,wire_length_um,653178
+hdmr,power_mw,124.712
+hdmr,setup_slack_ns,0.004642
+hdmr,synth_cells,81845
+hdmr,timed_endpoints,72946
+hdmr,wire_length_um,691582
 hdmr_eco1,bench_accept_lost_cycles,6
 hdmr_eco1,bench_accept_lost_per_port_cycle,1
 hdmr_eco1,bench_accept_lost_per_tag_write,1.2

@@ -21,35 +21,43 @@ landing buffers along the south, and the empty notch in the north-east.
 holds the admission count of release 1.1, the lookup macro clock gates of
 release 1.2, and a record of every set's valid ways, from which an install
 now chooses its way at the install (design review, row S9; specification,
-section Lookup pipeline). **Release 1.3 is not yet signed off.**
+section Lookup pipeline). **Release 1.3 is signed off** with commit bf172e3.
 
 One `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of commit
-47b4613 built release 1.3 through the detailed route with 0 violations
-(run record *Release 1.3 full pass*). Its ECO route stopped on a pin
-without an access point, so the route script now clears such a pin's cell
-and routes again. The clone was brought to commit 67b8e2b, and the ECO
-route then ended with 0 markers and every net routed. On the flow's
-extraction the core setup slack is only +0.6 ps (+17.7 ps before the ECO
-edit), while the sign-off command has read about 9 ps less than the flow in
-every earlier release, so a setup miss at sign-off is likely. A swap of the
-critical cells to their SLVT twins in the finish stage crashed OpenROAD in
-`dbInst::swapMaster`, and it was taken out again (commit bf172e3). The
-sign-off command's verdict on this database is in the run record.
+47b4613 built it from RTL (run record *Release 1.3 full pass*). Its ECO
+route stopped on a pin without an access point, so the route script now
+clears such a pin's cell and routes again (commit 67b8e2b). The clone was
+brought to commit bf172e3, whose changes after 47b4613 are that route script
+and the install bench's set fill (a finish-stage swap to SLVT cells was
+tried and taken out again, since OpenROAD crashed in `dbInst::swapMaster`).
+Only the ECO stage and the stages after it ran again, and make then exited
+0: `signoff run` ended **SIGNOFF PASS** with 27 checks passed, and every
+own check passed. Timing, routing, DRC, LVS, IR drop and power all pass. The
+run took 2 h 24 min up to the stopped ECO route, 43 min for the ECO stage
+again and 50 min from the finish stage to the own checks, and its detailed
+router peaked at 36.0 GB. The SRAM views are typical only, so paths through
+the SRAMs, power and IR drop are estimates.
 
 | Target | Limit | Release 1.3 | Run |
 |---|---|---|---|
-| Device-bias throughput | 1,000 lines per 1,000 cycles | 1,000 (bench on the RTL) | bench run workload |
+| Device-bias throughput | 1,000 lines per 1,000 cycles | 1,000 | sign-off bench, workload |
 | Accept cycles lost per macro cycle of installs and commits | 1 | 1.00 (6 for 6) | accept sequence (`+test=flips +accept`) |
 | Cached entries lost to an install while the set has an invalid way | 0 (interface specification, section Bias table and refills) | 0 in all three cases of the install bench (release 1.2 RTL: 4 of 16 and 12 of 48) | `make -f mk/bench.mk bench-install` |
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +0.6 ps (flow, extracted, after the ECO route) | Release 1.3 full pass |
-| clk_mem setup at SS | WNS >= 0 | +23.5 ps (flow, extracted) | as above |
-| Hold at SS and FF | >= 0 | +5.0 ps at FF (flow, extracted); shift mode +5.0 ps at FF | as above |
-| Routing | 0 markers | 0 router markers after the ECO route, every net routed | as above |
-| Outline | 237.60 um box, frozen | 237.60 um, held by the floorplan | `make check-floorplan` |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +4.6 ps over all clocks, both modes (sign-off); clk_core +0.6 ps and clk_mem +23.5 ps in the flow's extraction | Release 1.3 full pass |
+| Hold at SS and FF, both modes | >= 0 | +5.0 ps at FF in both modes (sign-off and flow) | sign-off command |
+| Insertion delay per domain | <= 350 ps | core 312.3 ps, memory 266.3 ps, `pclk` 97.5 ps | `make check-clocks` |
+| Skew per domain, across regions | <= 80 ps | core 48.0 ps, memory 29.7 ps, `pclk` 5.9 ps | `make check-clocks` |
+| Clock-pin slew at TT | <= 60 ps | 44.9 ps at worst | sign-off command |
+| Core flops behind a regional gate | >= 90% | 95.1% (13,407 of 14,098) | `make check-clocks` |
+| Clock gate enable setup at SS | >= 0, no exception | regional +213.0 ps (landing) to +321.1 ps (merge); macro gates +149.0 ps (tag) and +252.2 ps (bias) at worst; record gates +633.7 ps at worst; no exception on any enable path | `make risk-paths` |
+| SLVT share of cells | <= 32% | 1.2% (1,172 of 98,188) | `make check-clocks` |
+| Static IR drop per rail | <= 3% | 2.40% (16.8 mV) at worst | sign-off command |
+| Power on the workload at TT | 127 mW (specification, section Release 1.3) | 124.71 mW | sign-off command |
+| Routing and DRC | 0 markers | 0 router violations, 0 judged deck markers | sign-off command |
+| Outline | 237.60 um box, frozen | 237.60 um (56,453.76 um2 box) | `make check-floorplan`, sign-off |
 | Starting utilization over the L | 53% | 54.6% at the floorplan, 58.9% routed | Release 1.3 full pass |
-| Scan chains | 16, balanced within a domain | clk_core 1,173 or 1,174, clk_mem 979 or 980, pclk 79 | `make check-floorplan` (CI) |
+| Scan chains | 16, balanced within a domain | clk_core 1,173 or 1,174, clk_mem 979 or 980, pclk 79; all 16 shift in `make check-scan` | Release 1.3 full pass |
 | Instances | about 50,000 (planned) | 81,764 cells from synthesis at `SNOOP_ENTRIES` 16; 98,188 and 7,298 taps routed | Release 1.3 full pass |
-| Insertion, skew, slew, gated and SLVT shares, gate enables, IR drop, power | see the run record | not measured on release 1.3 at this commit | `make signoff` own checks and sign-off command |
 
 Earlier releases were made as ECOs on routed databases. **Release 1.0** is
 signed off with commit 77243bd (run record *Eighth full pass*). **Release
@@ -85,13 +93,18 @@ Closed:
   their regions, the clock nets above the leaves on M6 and M7, and the
   macro and record gates placed and fed in the tree stage.
 - The own checks below, each seen to fail on its bad input.
-- Release 1.3 laid out from RTL through the ECO route with 0 markers (run
-  record *Release 1.3 full pass*); not yet signed off.
+- Release 1.3 laid out from RTL and signed off with commit bf172e3 (run
+  record *Release 1.3 full pass*).
 
 Open (each with its figure in the run records):
 
-- Release 1.3 is not signed off. Its core setup slack is +0.6 ps on the
-  flow's extraction, and no repair of the routed database has landed.
+- Release 1.3's setup margin is thin: +4.6 ps at sign-off and +0.6 ps on
+  the flow's extraction (+17.7 ps before the ECO edit, whose hold repair and
+  reroute took the rest). The SLVT swap that would have restored margin on
+  the routed database crashed OpenROAD and is not in the flow.
+- The ECO route's rip-up list starts with the pin that stopped the release
+  1.3 full pass, so a new edit that stops on another pin pays for one
+  stopped attempt.
 - The instance count is far above the planned 50,000, at every accepted
   `SNOOP_ENTRIES`. The specification carries the measured size. The largest
   class of hold buffers sits on paths from the input ports, whose minimum
